@@ -51,6 +51,10 @@ export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 1
 export ADDER_MAP_FILE    :=
 
+# Arrays become flip-flops before the memory passes can renumber their bits,
+# so that every register keeps the name of its RTL bit.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
+
 # ------------------------------------------------------------------------------
 # Floorplan to routing
 # ------------------------------------------------------------------------------

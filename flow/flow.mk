@@ -35,7 +35,7 @@ final:     $(FLOW_RESULTS)/6_final.gds
 # that checksum changes, so a new checkout with equal files reruns nothing.
 STAMPS        = $(FLOW_WORK)/stamps
 VIEWS_INPUTS  = flow/sram_views.py
-SYNTH_INPUTS  = $(FLOW_CONFIG) $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard constraints/*))
+SYNTH_INPUTS  = $(FLOW_CONFIG) flow/synth_memories.tcl $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard constraints/*))
 
 define stamp
 	@mkdir -p $(@D)
