@@ -201,6 +201,48 @@ foreach a $names {
 }
 
 # ------------------------------------------------------------------------------
+# Edge strips
+# ------------------------------------------------------------------------------
+# A macro closer to the core edge than a channel leaves a strip too low for a
+# block of logic. The placer strings logic along it between the units on
+# either side (the divider once ran 2.2 mm under the south row), so the strip
+# is closed to the placer and left to routing and buffers.
+set strips 0
+dict for {wrapper m} $macros {
+  dict with m {
+    set lower_leg [expr {$y + $h <= $notch_floor}]
+    set east_edge [expr {$lower_leg ? $core_right : $notch_left}]
+    set strip_boxes [list \
+      [list $x $core_bottom [expr {$x + $w}] $y] \
+      [list $x [expr {$y + $h}] [expr {$x + $w}] $core_top] \
+      [list $core_left $y $x [expr {$y + $h}]] \
+      [list [expr {$x + $w}] $y $east_edge [expr {$y + $h}]]]
+    foreach box $strip_boxes {
+      lassign $box left bottom right top
+      set gap [expr {min($right - $left, $top - $bottom)}]
+      if {$gap > 0 && $gap < $channel - 1.0} {
+        create_blockage -soft -region $box
+        incr strips
+      }
+    }
+  }
+}
+utl::info FLW 903 "Placement blockages on $strips edge strips"
+
+# ------------------------------------------------------------------------------
+# West of the weights column
+# ------------------------------------------------------------------------------
+# Left free, the placer split the aggregation engine across the weights
+# column. Its table lookup, scaling and accumulating adder went west, toward
+# the register port, and its accumulator and result queue east, so the
+# accumulator loop crossed the column twice in one cycle. The ground between
+# the register port's own strip and the column is closed to the placer.
+set register_strip 320.0
+set column_top     [expr {[dict get $macros u_weights_1 y] + [dict get $macros u_weights_1 h] + $channel}]
+create_blockage -soft -region [list [expr {$core_left + $register_strip}] $core_bottom \
+                                    [dict get $macros u_weights_0 x] $column_top]
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 # Pins are drawn inside the die on its edge, one track apart times the step.
