@@ -21,6 +21,7 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_outputs.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl
 
 # ------------------------------------------------------------------------------
