@@ -24,9 +24,14 @@ if {![llength $core_to_reg] || ![llength $reg_to_core]} {
 # synchronizer or on a bus held stable by a synchronized qualifier, so its
 # delay is bounded to one core period and its hold check is void.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_reg
-set_false_path -hold -from [get_clocks clk_core] -to $core_to_reg
-
-# The same bound holds the register side into the core, the register reset
-# into its core synchronizer included.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to $reg_to_core
-set_false_path -hold -from [get_clocks clk_reg] -to $reg_to_core
+
+# Scan shift clocks both domains in phase, which times these paths for hold
+# as synchronous. The flow keeps that check, so that its hold repair covers
+# shift too, at no cost to the bound above.
+if {![info exists hold_crossings] || !$hold_crossings} {
+  # No hold check into the register side
+  set_false_path -hold -from [get_clocks clk_core] -to $core_to_reg
+  # No hold check into the core side
+  set_false_path -hold -from [get_clocks clk_reg] -to $reg_to_core
+}

@@ -26,6 +26,47 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Register clock delay
+# ------------------------------------------------------------------------------
+# Scan shift drives both clocks in phase, and the small clk_reg tree arrived
+# 2.7 ns ahead of clk_core at ss, which failed hold and removal on the paths
+# between them. Clock buffers at the clk_reg root delay it to the core tree's
+# mean arrival; buffers of the tree's own kind keep the match at every corner.
+set block        [ord::get_db_block]
+set delay_cell   sky130_fd_sc_hd__clkbuf_8
+set reg_net      [[$block findBTerm clk_reg] getNet]
+set pin_box      [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+set core_box     [$block getCoreArea]
+set delay_x      [expr {max([ord::dbu_to_microns [$pin_box xMin]], [ord::dbu_to_microns [$core_box xMin]]) + 10.0}]
+set delay_y      [ord::dbu_to_microns [$pin_box yMin]]
+set core_mean    [mean_clock_arrival clk_core slow]
+set gap          [expr {$core_mean - [mean_clock_arrival clk_reg slow]}]
+set stage_delay  0.3
+set delay_stages 0
+utl::info FLW 931 [format "clk_reg mean arrival %.2f ns ahead of clk_core at ss" $gap]
+
+# The first stage measures the delay of one, the rest go in at once
+while {$gap > $stage_delay / 2} {
+  set count [expr {$delay_stages == 0 ? 1 : max(1, round($gap / $stage_delay))}]
+  if {$delay_stages + $count > 16} {
+    utl::error FLW 932 [format "clk_reg still %.2f ns ahead after %d delay stages" $gap $delay_stages]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -net [$reg_net getName] \
+      -location [list [expr {$delay_x + 4.0 * $delay_stages}] $delay_y] \
+      -buffer_name clk_reg_delay_$delay_stages -net_name clk_reg_delay_net_$delay_stages
+    incr delay_stages
+  }
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [expr {$core_mean - [mean_clock_arrival clk_reg slow]}]
+  set stage_delay [expr {max(0.1, ($previous - $gap) / $count)}]
+}
+utl::info FLW 933 [format "clk_reg delayed by %d stages, %.2f ns from clk_core's mean arrival at ss" $delay_stages $gap]
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Setup and hold repair
 # ------------------------------------------------------------------------------
 repair_timing_helper
