@@ -136,5 +136,5 @@ power-sources: $(FLOW_RESULTS)/6_final.gds
 signoff: $(FLOW_RESULTS)/6_final.gds power-sources
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
 	exit $$status
