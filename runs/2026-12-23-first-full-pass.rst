@@ -153,6 +153,13 @@ The causes, as read from the reports:
 
 The fence for the aggregation engine and an ECO on the routed database were
 not tried. The overflow figure of 500 was taken from a scratch global route
-with ten iterations, not from the flow. The sign-off check drc had not
-reported when this record was written, and no whole sign-off run
+with ten iterations, not from the flow. No whole sign-off run
 (``make signoff``) was made.
+
+The sign-off check drc had not reported when this record was first written.
+It was run again to the end on the same GDS of full-3 (``signoff run
+signoff/sawatch_dpu.toml -j 6 --only drc``) and passed::
+
+    PASS  drc          3 of 3 items passed, 2458 s
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked

@@ -55,7 +55,7 @@ typical-corner Liberty with a 10% derate and is an estimate.
 | Equivalence, gate-level bench, crossings, structure, placement, grid, routing, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed | sign-off checks of those names |
 | Static IR drop at ss | 3% per rail | 0.60% (9.7 mV), at 139.6 mW of which 101.7 mW in the SRAMs (their Liberty power and the stated 6 mW each) | sign-off `ir`, `power` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | sign-off `lvs` |
-| DRC | kit deck, no marker | not finished in this pass | sign-off `drc` |
+| DRC | kit deck, no marker | passed, 3 of 3 items (run to the end after the pass, on its GDS) | sign-off `drc` |
 | Match with the RTL | sign-off | 2 outputs and 1,066 register next states differ over random runs (open) | sign-off `rtl` |
 
 ## Required tools
