@@ -2,6 +2,7 @@
 # antenna.tcl                  Trunk rule and antenna repair after global route
 # ==============================================================================
 
+source [file join [file dirname [info script]] route_overflow.tcl]
 source [file join [file dirname [info script]] trunk_rule.tcl]
 
 # The stock repair clears the ratio exactly, and rerouted nets then break it

@@ -16,7 +16,7 @@ FLOORPLAN_SCRIPTS = flow/layout.mk flow/outline.tcl flow/floorplan.tcl flow/scan
 PLACE_SCRIPTS     = flow/placement_padding.tcl flow/scan_stitch.tcl flow/sram_outputs.tcl
 CTS_SCRIPTS       = flow/clock_route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/placement_padding.tcl \
                     $(sort $(wildcard constraints/*))
-GRT_SCRIPTS       = flow/clock_route.mk flow/antenna.tcl flow/global_route.tcl flow/trunk_rule.tcl
+GRT_SCRIPTS       = flow/clock_route.mk flow/antenna.tcl flow/global_route.tcl flow/trunk_rule.tcl flow/route_overflow.tcl
 
 .PHONY: synth floorplan place cts grt route final views early check-floorplan
 

@@ -16,3 +16,7 @@ set_global_routing_layer_adjustment met4 0.10
 # and stood at -1.31 ns after 1,400 iterations on paths that cross the
 # weights column, so it works on the worst 5% of them.
 set ::env(TNS_END_PERCENT) 5
+
+# The overflow that global route leaves at the SRAM top-edge pins is held to
+# those pins by route_overflow.tcl after it, which stops the flow on any other.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"

@@ -1,0 +1,49 @@
+# ==============================================================================
+# route_overflow.tcl           Overflow left by global route, held to pins
+# ==============================================================================
+
+# Global route leaves about 20 gcells one net over an edge's capacity, mostly
+# of none, each at a top-edge SRAM pin. The macro's top edge lies 0.8 um into the
+# gcell row above it, so the route estimate blocks every vertical track out
+# of that row over the macro, although the met4 pin leaves upward on its own
+# track. Detailed routing reaches these pins on real tracks. Any other
+# overflow stops the flow here.
+set block  [ord::get_db_block]
+set reach  [ord::microns_to_dbu 7.0]
+set report $::global_route_congestion_report
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+set handle [open $report]
+set text   [read $handle]
+close $handle
+
+set pin_edges 0
+set other     {}
+foreach {match comment x1 y1 x2 y2} [regexp -all -inline \
+    {comment: ([^\n]*)\n[^\n]*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+  set box [lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+  lassign $box left bottom right top
+  set at_macro 0
+  foreach macro $macro_boxes {
+    if {$left < [$macro xMax] && [$macro xMin] < $right &&
+        abs($bottom - [$macro yMax]) <= $reach} {
+      set at_macro 1
+    }
+  }
+  if {$at_macro && [regexp {overflow:1$} $comment]} {
+    incr pin_edges
+  } else {
+    lappend other "($x1, $y1) $comment"
+  }
+}
+
+if {[llength $other]} {
+  utl::error FLW 960 "Global route overflow away from the SRAM top edges: [join $other {; }]"
+}
+utl::info FLW 961 "Global route overflow: $pin_edges edges one net over at SRAM top edges, none elsewhere"

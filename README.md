@@ -59,7 +59,6 @@ typical-corner Liberty with a 10% derate and is an estimate.
 | Match with the RTL | sign-off | 2 outputs and 1,066 register next states differ over random runs (open) | sign-off `rtl` |
 
 ## Required tools
-## Required tools
 
 The sign-off command `signoff` is required; only its verdict SIGNOFF PASS
 signs the design off. The flow also needs OpenROAD-flow-scripts
