@@ -13,6 +13,24 @@ set clock_gate_span   120
 set clock_level_delay 0.42
 set clock_max_wire    600
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# ------------------------------------------------------------------------------
+# Leaf drivers
+# ------------------------------------------------------------------------------
+# Register clock pins are held to 0.18 ns at ss, about 125 ps at typical,
+# which leaves room for the routed wire under the 150 ps limit, and the
+# inputs of tree cells to 0.45 ns against the 0.6 ns limit. Leaves are
+# brought to within 0.1 ns below the mean register arrival, and a late leaf
+# moves to a trunk net at most 200 um away that drives fewer than 8 cells.
+# Wire on such a net is reckoned at 0.5 ps per um.
+set clock_leaf_slew      0.18
+set clock_trunk_slew     0.45
+set clock_leaf_window    0.10
+set clock_reparent_reach 200
+set clock_trunk_fanout   8
+set clock_wire_delay     0.0005
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -43,13 +61,13 @@ set core_mean    [mean_clock_arrival clk_core slow]
 set gap          [expr {$core_mean - [mean_clock_arrival clk_reg slow]}]
 set stage_delay  0.3
 set delay_stages 0
-utl::info FLW 931 [format "clk_reg mean arrival %.2f ns ahead of clk_core at ss" $gap]
+utl::info FLW 934 [format "clk_reg mean arrival %.2f ns ahead of clk_core at ss" $gap]
 
 # The first stage measures the delay of one, the rest go in at once
 while {$gap > $stage_delay / 2} {
   set count [expr {$delay_stages == 0 ? 1 : max(1, round($gap / $stage_delay))}]
   if {$delay_stages + $count > 16} {
-    utl::error FLW 932 [format "clk_reg still %.2f ns ahead after %d delay stages" $gap $delay_stages]
+    utl::error FLW 935 [format "clk_reg still %.2f ns ahead after %d delay stages" $gap $delay_stages]
   }
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_cell -net [$reg_net getName] \
@@ -62,7 +80,7 @@ while {$gap > $stage_delay / 2} {
   set gap [expr {$core_mean - [mean_clock_arrival clk_reg slow]}]
   set stage_delay [expr {max(0.1, ($previous - $gap) / $count)}]
 }
-utl::info FLW 933 [format "clk_reg delayed by %d stages, %.2f ns from clk_core's mean arrival at ss" $delay_stages $gap]
+utl::info FLW 936 [format "clk_reg delayed by %d stages, %.2f ns from clk_core's mean arrival at ss" $delay_stages $gap]
 detailed_placement
 estimate_parasitics -placement
 
@@ -146,4 +164,4 @@ while {[llength $pending]} {
     incr leaf_nets
   }
 }
-utl::info FLW 920 "Trunk rule on $trunk_nets clock nets, $leaf_nets leaf nets left on the default rule"
+utl::info FLW 926 "Trunk rule on $trunk_nets clock nets, $leaf_nets leaf nets left on the default rule"

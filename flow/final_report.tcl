@@ -12,4 +12,4 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     incr released
   }
 }
-utl::info FLW 950 "Released $released system-reserved obstructions"
+utl::info FLW 970 "Released $released system-reserved obstructions"

@@ -62,4 +62,4 @@ foreach inst [$block getInsts] {
     incr buffered
   }
 }
-utl::info FLW 930 "Buffers at $buffered SRAM output pins"
+utl::info FLW 945 "Buffers at $buffered SRAM output pins"
