@@ -103,6 +103,27 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 3599.5 x 2399.0
      - first GDS; misses listed in the sign-off pending list
 
+   * - place-t4
+     - 2ac3bf4
+     - 32
+     - placement
+     - -0.30 (aged)
+     - -4.21
+     - +0.51
+     -
+     - 3599.5 x 2399.0
+     - strips and the ground west of the weights column closed
+   * - full-4
+     - f760ec0
+     - 32
+     - global route
+     - -0.040 (aged, global-route parasitics)
+     - -0.1
+     - +0.15
+     - 23 (pin gcells at SRAM top edges)
+     - 3599.5 x 2399.0
+     - stopped in the stock antenna repair's reroute (GRT-0232)
+
 The records of the runs are in the files beside this one: the clock-tree
 trials, the first full pass, the verification closure, and the earlier
 placement, format, synthesis and mutation records.

@@ -21,6 +21,11 @@ The design is **not signed off**. The RTL is frozen (specification, section
 7.1) and the flow runs from synthesis to GDS with scan, the clock tree,
 routing and antenna repair. The first sign-off run on the routed design is
 recorded below; what fails stands in `signoff/pending` with its figure.
+A second pass with fixes for most of those misses (placement blockages,
+shift-aware clocking, SRAM pin buffers, the synthesis mapping of arrays and
+clock leaf balancing) reached global route, at -0.040 ns setup after
+repair, and stopped in the antenna repair's reroute; its record is in
+`runs/`. No figure in the table below comes from it.
 
 ## Targets and results
 
