@@ -1,12 +1,16 @@
 # ==============================================================================
-# antenna.tcl                  Trunk rule and antenna repair after global route
+# antenna.tcl                  Antenna repair and trunk rule after global route
 # ==============================================================================
 
 source [file join [file dirname [info script]] route_overflow.tcl]
-source [file join [file dirname [info script]] trunk_rule.tcl]
 
-# The stock repair clears the ratio exactly, and rerouted nets then break it
-# again in detailed routing, so a second pass keeps 30% of margin.
+# A repair that clears the ratio exactly left nets that detailed routing
+# broke again, so this one keeps 30% of margin. It is the only antenna
+# repair at global route: global_route.tcl skips the stock round.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
+
+# The repair's reroute drops the trunk rule from nets it cannot fit
+# (GRT-0273), so the rule goes back on after it, not before.
+source [file join [file dirname [info script]] trunk_rule.tcl]
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log

@@ -32,3 +32,19 @@ if {[info commands ::global_route_stock] eq ""} {
     ::global_route_stock {*}$args
   }
 }
+
+# The stock antenna repair after global route clears the ratio exactly, and
+# antenna.tcl repairs again with a margin, so the stock round is skipped.
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
+
+# Antenna repair reroutes incrementally as well, and stopped on the same pin
+# overflow (GRT-0232 after 227 diodes), so it allows it too.
+if {[info commands ::repair_antennas_stock] eq ""} {
+  rename ::repair_antennas ::repair_antennas_stock
+  proc ::repair_antennas {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::repair_antennas_stock {*}$args
+  }
+}
