@@ -204,11 +204,47 @@ proc below_gate {inst} {
   }
 }
 
+# A net that can be neither upsized nor split, and still breaks its limit,
+# is long: a split leaf's copy can land next to a far macro clock pin and
+# leave a wire of 1,000 um on the trunk net above it (0.67 ns at ss on the
+# second pass). The loads farther than clock_repeat_reach from the driver,
+# taken around the farthest of them, get a repeater half-way.
+proc repeat_far_loads {driver net loads} {
+  lassign [location $driver] dx dy
+  set far {}
+  foreach load $loads {
+    lassign [location [$load getInst]] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $::clock_repeat_reach} {
+      lappend far [list $distance $load $x $y]
+    }
+  }
+  if {![llength $far]} {
+    return 0
+  }
+  lassign [lindex [lsort -real -decreasing -index 0 $far] 0] - - fx fy
+  set group {}
+  foreach item $far {
+    lassign $item - load x y
+    if {abs($x - $fx) + abs($y - $fy) <= $::clock_repeat_reach} {
+      lappend group $load
+    }
+  }
+  if {[llength $group] == [llength $loads]} {
+    return 0
+  }
+  lassign [centroid $group] gx gy
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  add_driver $master $net $group [list [expr {($dx + $gx) / 2.0}] [expr {($dy + $gy) / 2.0}]]
+  return 1
+}
+
 proc repair_clock_slew {leaf_limit trunk_limit} {
   set db [ord::get_db]
   estimate_parasitics -placement
-  set resized 0
-  set cloned  0
+  set resized  0
+  set cloned   0
+  set repeated 0
   foreach entry [clock_network {clk_core clk_reg}] {
     lassign $entry net tree sinks
     if {[worst_slew $sinks] <= $leaf_limit && [worst_slew $tree] <= $trunk_limit} {
@@ -233,6 +269,9 @@ proc repair_clock_slew {leaf_limit trunk_limit} {
     set trunk [expr {[llength $tree] > 0}]
     set loads [concat $tree $sinks]
     if {($trunk && ![below_gate $driver]) || [llength $loads] < 2 || ![tree_cell $driver]} {
+      if {[tree_cell $driver] && [repeat_far_loads $driver $net $loads]} {
+        incr repeated
+      }
       continue
     }
 
@@ -271,16 +310,23 @@ proc repair_clock_slew {leaf_limit trunk_limit} {
     $copy setPlacementStatus PLACED
     incr cloned
   }
-  utl::info FLW 951 "Clock slew: $resized drivers upsized, $cloned nets split"
-  return [expr {$resized + $cloned}]
+  utl::info FLW 951 "Clock slew: $resized drivers upsized, $cloned nets split, $repeated far branches repeated"
+  return [expr {$resized + $cloned + $repeated}]
 }
 
 # A copy is placed at the middle of its loads, which can fall on a macro, so
 # each round after the first looks at legalized positions.
+#
+# On the second pass, a round right after legalization once saw no net over
+# its limit while one was at 0.67 ns at ss; the same round after a second
+# estimate and a timing update repeated that net. So the parasitics are
+# estimated and the timing brought up to date before each later round.
 proc repair_clock_slew_rounds {leaf_limit trunk_limit} {
   for {set round 0} {$round < 3} {incr round} {
     if {$round > 0} {
       detailed_placement
+      estimate_parasitics -placement
+      report_worst_slack -max
     }
     if {![repair_clock_slew $leaf_limit $trunk_limit]} {
       break
@@ -489,3 +535,24 @@ utl::info FLW 952 [format "%d early leaves delayed by %d stages of %.3f ns towar
 # legalized, and legalizing moves some far enough to stretch their nets.
 detailed_placement
 repair_clock_slew_rounds $clock_leaf_slew $clock_trunk_slew
+
+# Nets still over their limit are named here, for the log to show them
+proc clock_slew_misses {leaf_limit trunk_limit} {
+  estimate_parasitics -placement
+  set misses {}
+  foreach entry [clock_network {clk_core clk_reg}] {
+    lassign $entry net tree sinks
+    set leaf  [worst_slew $sinks]
+    set trunk [worst_slew $tree]
+    if {$leaf > $leaf_limit || $trunk > $trunk_limit} {
+      lappend misses [format "%s (%.3f, %.3f)" [$net getName] $leaf $trunk]
+    }
+  }
+  return $misses
+}
+set misses [clock_slew_misses $clock_leaf_slew $clock_trunk_slew]
+if {[llength $misses]} {
+  utl::warn FLW 954 "[llength $misses] clock nets over the slew limits at ss: [join [lrange $misses 0 9] {, }]"
+} else {
+  utl::info FLW 955 "No clock net over the slew limits at ss after the leaf steps"
+}

@@ -22,13 +22,16 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # inputs of tree cells to 0.45 ns against the 0.6 ns limit. Leaves are
 # brought to within 0.1 ns below the mean register arrival, and a late leaf
 # moves to a trunk net at most 200 um away that drives fewer than 8 cells.
-# Wire on such a net is reckoned at 0.5 ps per um.
+# Wire on such a net is reckoned at 0.5 ps per um. A clock net that still
+# breaks its limit at the largest driver gets a repeater for its loads over
+# 300 um away.
 set clock_leaf_slew      0.18
 set clock_trunk_slew     0.45
 set clock_leaf_window    0.10
 set clock_reparent_reach 200
 set clock_trunk_fanout   8
 set clock_wire_delay     0.0005
+set ::clock_repeat_reach 300
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 detailed_placement
