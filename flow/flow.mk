@@ -17,6 +17,7 @@ PLACE_SCRIPTS     = flow/placement_padding.tcl flow/scan_stitch.tcl flow/sram_ou
 CTS_SCRIPTS       = flow/clock_route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/placement_padding.tcl \
                     $(sort $(wildcard constraints/*))
 GRT_SCRIPTS       = flow/clock_route.mk flow/antenna.tcl flow/global_route.tcl flow/trunk_rule.tcl flow/route_overflow.tcl
+ROUTE_SCRIPTS     = flow/clock_route.mk flow/detail_route.tcl flow/antenna_rounds.tcl flow/global_route.tcl
 
 .PHONY: synth floorplan place cts grt route final views early check-floorplan
 
@@ -56,6 +57,8 @@ $(STAMPS)/cts.sha: always
 	$(call stamp,$(CTS_SCRIPTS))
 $(STAMPS)/grt.sha: always
 	$(call stamp,$(GRT_SCRIPTS))
+$(STAMPS)/route.sha: always
+	$(call stamp,$(ROUTE_SCRIPTS))
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -89,8 +92,13 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Antenna repair after detailed route is a stage of its own, so that a
+# round that fails keeps the routed database (flow/antenna_rounds.tcl)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_rounds.tcl RUN_LOG_NAME_STEM=5_2_antenna
+	test -f $(FLOW_RESULTS)/5_2_antenna.done
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final step is not stamped, so its hook is given here
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl
