@@ -96,6 +96,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 # round that fails keeps the routed database (flow/antenna_rounds.tcl)
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
+	rm -f $(FLOW_RESULTS)/5_2_antenna.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_rounds.tcl RUN_LOG_NAME_STEM=5_2_antenna
 	test -f $(FLOW_RESULTS)/5_2_antenna.done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
