@@ -123,7 +123,27 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 23 (pin gcells at SRAM top edges)
      - 3599.5 x 2399.0
      - stopped in the stock antenna repair's reroute (GRT-0232)
+   * - full-5
+     - 673dee1
+     - 32
+     - detailed route
+     - +0.06 (flow SDC, global-route parasitics)
+     - 0.00
+     - +0.15 (flow margin met)
+     - 8 (pin gcells at SRAM top edges)
+     - 3599.5 x 2399.0
+     - routed with 2 router markers at the clk_core pin; stopped in the stock antenna step after detailed route (GRT-0183)
+   * - full-6
+     - a8910ef
+     - 32
+     - detailed route
+     - +0.02 (flow SDC, global-route parasitics)
+     - 0.00
+     - +0.15 (flow margin met)
+     - 10 (pin gcells at SRAM top edges)
+     - 3599.5 x 2399.0
+     - antenna rounds as a stage: 83, 17, 3 and 1 nets over before rounds 1 to 4; sign-off in the record
 
 The records of the runs are in the files beside this one: the clock-tree
-trials, the first full pass, the verification closure, and the earlier
+trials, the first, second and third full passes, the verification closure, and the earlier
 placement, format, synthesis and mutation records.

@@ -1,0 +1,115 @@
+================================================
+Run record: second pass routed, and third pass
+================================================
+
+1 Changes
+=========
+
+The second pass had stopped in the stock antenna repair after global route
+(runs/2026-12-23-second-pass.rst, section 6). Three changes followed, each
+made after a run stopped or a check failed.
+
+=========  ================================================  ==============================================
+Commit     Cause                                             Change
+=========  ================================================  ==============================================
+673dee1    The stock antenna round after global route        The stock round is skipped; the own round
+           rerouted without the allowance for the one-net    (30% margin) runs ``repair_antennas`` with
+           overflow at SRAM top-edge pins and stopped with   ``-allow_congestion``; the trunk rule goes back
+           GRT-0232 after 227 diodes                         on after the repair, which drops it (GRT-0273)
+98ac5c3    Clock transition 0.671 ns at ss (limit 0.6) on    A net that can neither be upsized nor split
+           a trunk net whose split leaf driver had moved     gets a repeater half-way to its loads over
+           next to the far weights_0 SRAM clock pin, a       300 um away; each slew round after
+           wire of about 1,000 um                            legalization starts from fresh parasitics
+                                                             and timing; nets still over the leaf and
+                                                             trunk targets are named in the log
+a8910ef    The stock antenna rounds after detailed route     The rounds run in a stage of their own,
+           stopped with GRT-0183 (heap underflow in the      flow/antenna_rounds.tcl, which writes the
+           incremental 3D maze, after 198 diodes), which     database after each completed round and keeps
+           threw away the 69-minute detailed route           the last one if a round stops
+=========  ================================================  ==============================================
+
+2 Second pass to detailed route
+===============================
+
+``make signoff`` ran in a new clone of 673dee1 (eight threads). Synthesis
+to the clock tree took 38 minutes. Global route ended as intended::
+
+    [INFO FLW-0961] Global route overflow: 8 edges one net over at SRAM top edges, none elsewhere
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1           1022383        177173           17.33%             0 /  0 /  0
+    met2           1057558        121068           11.45%             0 /  0 /  0
+    met3            772952         67194            8.69%             0 /  0 /  0
+    met4            528349         15867            3.00%             0 /  0 /  0
+
+The repair on global-route parasitics ended at +0.06 ns worst setup slack
+at ss in the flow SDC. The own antenna round inserted 2,015 diodes over
+five iterations (1,487, 334, 112, 60, 22) and left two nets over the ratio
+with its 30% margin.
+
+Detailed route took 4,121 s and ended after 64 iterations with two
+markers, both on the clk_core port net::
+
+    violation type: Metal Spacing
+        srcs: obstruction: ... net:clk_core
+        bbox = (2163.6800, 1219.9600) - (2163.8400, 1220.5600) on Layer met3
+
+The port net carries the trunk rule (twice the width and spacing), and its
+pin lies on the notch's edge beside the notch's routing obstructions. The
+doubled spacing is the router's rule for this net, not the kit's; whether
+the kit's deck marks it is for the ``drc`` check to show. It is not changed
+yet: moving the pin or leaving the port net on the default rule changes the
+floorplan or the trunk, and the third pass had already started.
+
+Then the stock antenna step found 83 violations on the routed nets,
+inserted 198 diodes, and stopped::
+
+    [INFO GRT-0015] Inserted 198 diodes.
+    [ERROR GRT-0183] Net net1763: heap underflow during 3D maze routing.
+
+net1763 is an SRAM read-data net (order, dout1 bit 23, from its output
+buffer to the capture flip-flop, 490 um). The same error is reported to
+OpenROAD as "Underflow error after antenna repair" (issue 10273). A scratch
+run of the same database at seven threads stopped at the same net.
+
+The new stage (a8910ef) was tried on the routed database of the first
+pass, which had two nets over: round 1 inserted 12 diodes, rerouted and
+wrote the database; the run was then stopped by hand. With an injected
+GRT-0183 in ``repair_antennas`` the stage logged::
+
+    [WARNING FLW-0963] Antenna round 1 stopped: [ERROR GRT-0183] Net net1763: heap underflow
+    during 3D maze routing (injected). The database of round 0 stands, with 2 nets over the ratio.
+
+and left the database it had read, with its done file.
+
+3 Clock leaf trials
+===================
+
+The clock tree of the second pass was rebuilt alone on its placement in
+scratch folders (four threads, so the tree is not the same as the one an
+eight-thread run builds). The own clock check ran on each with placement
+parasitics.
+
+=====================================  ==========  ==========  ==========
+Figure at ss                           0aa213d     98ac5c3
+                                                   first try
+=====================================  ==========  ==========  ==========
+clk_core skew (ns)                     1.742       1.672       1.581
+clk_core insertion (ns)                5.413       5.362       5.329
+Clock transition (ns), limit 0.6       0.671       0.672       0.476
+Worst setup, func (ns)                 0.728       0.751       0.873
+=====================================  ==========  ==========  ==========
+
+The first try of the repeater did not reach the net. A copy of the step
+with the slew at that pin printed between rounds showed the round after
+legalization seeing 0.67 ns there once the parasitics were estimated a
+second time; the committed step therefore estimates and updates timing
+before each later round. The step still names 15 nets over its own targets
+(0.18 ns at register pins, 0.45 ns at tree-cell inputs), none over 0.6 ns.
+
+4 Third pass
+============
+
+``make signoff`` in a new clone of a8910ef (eight threads), started at
+18:14.
+
+(results below)

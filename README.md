@@ -21,11 +21,16 @@ The design is **not signed off**. The RTL is frozen (specification, section
 7.1) and the flow runs from synthesis to GDS with scan, the clock tree,
 routing and antenna repair. The first sign-off run on the routed design is
 recorded below; what fails stands in `signoff/pending` with its figure.
+
 A second pass with fixes for most of those misses (placement blockages,
 shift-aware clocking, SRAM pin buffers, the synthesis mapping of arrays and
-clock leaf balancing) reached global route, at -0.040 ns setup after
-repair, and stopped in the antenna repair's reroute; its record is in
-`runs/`. No figure in the table below comes from it.
+clock leaf balancing) reached detailed route at commit 673dee1, and stopped
+in the stock antenna step after it (GRT-0183, an OpenROAD heap underflow).
+A third pass, `make signoff` in a new clone of commit a8910ef with that
+step as a stage of its own, routed the design (global route +0.02 ns setup
+with the flow SDC, hold margin met) and ran its antenna rounds; its
+sign-off run was not finished when these figures were written. Both are
+recorded in `runs/`. No figure in the table below comes from them yet.
 
 ## Targets and results
 
