@@ -110,6 +110,45 @@ before each later round. The step still names 15 nets over its own targets
 ============
 
 ``make signoff`` in a new clone of a8910ef (eight threads), started at
-18:14.
+18:14. Synthesis to the clock tree took 40 minutes; the tree step gave the
+same log and the same own clock check figures as the 98ac5c3 trial in
+section 3 (transition 0.476 ns at ss, skew 1.581 ns).
 
-(results below)
+Global route ended with 10 one-net edges at SRAM top-edge pins and no
+other overflow, +0.02 ns worst setup at ss in the flow SDC after repair,
+and the hold margin of 0.15 ns met. The own antenna round inserted 2,205
+diodes (1,324, 445, 218, 118, 100) and left five nets over with its
+margin. Detailed route took 65 minutes and left the same two markers at
+the clk_core pin as the second pass.
+
+The antenna stage ran all five rounds without an error:
+
+=====  ==================  ===============
+Round  Nets over before    Diodes inserted
+=====  ==================  ===============
+1      83                  192
+2      17                  61
+3      3                   33
+4      1                   11
+5      1                   11
+=====  ==================  ===============
+
+One net stayed over the ratio after the fifth round.
+
+The final stage then stopped::
+
+    [WARNING ODB-0395] cannot order clk_reg
+    [WARNING RCX-0114] Net 52167 clk_reg does not start from an iterm or a bterm.
+    [ERROR STA-1670] build/flow/results/sky130hd/sawatch_dpu/base/6_final.spef line 2567686, syntax error
+
+The SPEF's entry for clk_reg had an empty connection section. The wire of
+the clk_reg port net, read back from the database, holds a met3 path of a
+single point at the pin, then the via to met2 and the stub to the first
+delay buffer 12.6 um in: the met3 segment from the pin to that via is
+missing, so the port is open in the layout. The net carried the trunk rule
+(0.6 um width on met3) from a pin 0.3 um wide. The clk_core port net, with
+the same rule, holds the two spacing markers. Commit 8ba7761 adds a stage
+after fill, flow/port_nets.tcl, that takes the rule off both port nets,
+destroys their wires and routes them again incrementally. The clone was
+moved to 8ba7761 and ``make signoff`` resumed there; the stamps of every
+earlier stage were unchanged, so only the new stage and those after it ran.
