@@ -101,16 +101,8 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	test -f $(FLOW_RESULTS)/5_2_antenna.done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The clock port nets are routed again on the default rule, on the filled
-# database, into 5_route.odb (flow/port_nets.tcl)
-PORT_NETS_DONE = $(FLOW_RESULTS)/5_4_port_nets.done
-$(PORT_NETS_DONE): $(FLOW_RESULTS)/5_route.odb flow/port_nets.tcl
-	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_nets.tcl RUN_LOG_NAME_STEM=5_4_port_nets
-	test -f $@
-
 # The final step is not stamped, so its hook is given here
-$(FLOW_RESULTS)/6_final.gds: $(PORT_NETS_DONE) flow/final_report.tcl
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl
 	$(ORFS) clean_finish
 	$(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl
 	$(ORFS) do-gds
