@@ -151,4 +151,45 @@ the same rule, holds the two spacing markers. Commit 8ba7761 adds a stage
 after fill, flow/port_nets.tcl, that takes the rule off both port nets,
 destroys their wires and routes them again incrementally. The clone was
 moved to 8ba7761 and ``make signoff`` resumed there; the stamps of every
-earlier stage were unchanged, so only the new stage and those after it ran.
+earlier stage were unchanged, so only the new stage ran. It stopped in the
+router::
+
+    Error: checkConnectivity break, net clknet_2_1__leaf_clk_reg
+    [ERROR DRT-0206] checkConnectivity error.
+
+on 122 clock nets, all with the trunk rule, which the stage had not
+touched. A second try in the same clone, with the incremental global route
+taken out of the stage (an uncommitted edit, so that only the two wires
+were destroyed and the stored guides led the router), stopped the same
+way. The stage was dropped (0218905), and the cause is removed where it
+starts instead: the clock tree stage and the trunk rule after global route
+leave the two port nets on the default rule (d75bf55). That changes the
+clock tree stage, so the next pass starts there. It has not been run.
+
+5 Results and what was not checked
+==================================
+
+No GDS and no sign-off run came from the second or the third pass. Their
+figures end at detailed route and the antenna rounds:
+
+=============================  ======================  ======================
+Figure                         second pass (673dee1)   third pass (a8910ef)
+=============================  ======================  ======================
+Setup at ss, flow SDC, after   +0.06 ns                +0.02 ns
+repair on global-route
+parasitics
+Overflow after global route    8 edges, SRAM pins      10 edges, SRAM pins
+Diodes at global route         2,015                   2,205
+Router markers                 2, clk_core pin         2, clk_core pin
+Nets over the antenna ratio    83 (stopped)            1 after five rounds
+Clock transition at ss         not measured            0.476 ns (tree,
+                                                       placement parasitics)
+clk_core skew at ss            not measured            1.581 ns (same)
+=============================  ======================  ======================
+
+Not checked on either pass: timing on extracted parasitics, the sign-off
+checks, DRC and LVS of a GDS, the own clock, scan and four-state checks on
+a final netlist, and whether the router reaches the SRAM top-edge pins
+that global route left one net over (it reported no marker there). The
+port-net change is not run. The figures of the README and of the pending
+list stay those of the first pass.

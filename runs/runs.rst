@@ -142,7 +142,7 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - +0.15 (flow margin met)
      - 10 (pin gcells at SRAM top edges)
      - 3599.5 x 2399.0
-     - antenna rounds as a stage: 83, 17, 3 and 1 nets over before rounds 1 to 4; sign-off in the record
+     - antenna rounds as a stage left 1 net over; the final report stopped on the SPEF of the open clk_reg port stub; port nets leave the trunk rule (d75bf55), not yet run
 
 The records of the runs are in the files beside this one: the clock-tree
 trials, the first, second and third full passes, the verification closure, and the earlier

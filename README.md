@@ -28,9 +28,12 @@ clock leaf balancing) reached detailed route at commit 673dee1, and stopped
 in the stock antenna step after it (GRT-0183, an OpenROAD heap underflow).
 A third pass, `make signoff` in a new clone of commit a8910ef with that
 step as a stage of its own, routed the design (global route +0.02 ns setup
-with the flow SDC, hold margin met) and ran its antenna rounds; its
-sign-off run was not finished when these figures were written. Both are
-recorded in `runs/`. No figure in the table below comes from them yet.
+with the flow SDC, hold margin met) and left one net over the antenna
+ratio. Its final report stopped: the router had left the clk_reg port
+stub, which carried the clock trunk rule from a narrow pin, open. The
+port nets now keep the default rule (commit d75bf55); that pass has not
+been run. Both passes are recorded in `runs/`. No figure in the table
+below comes from them.
 
 ## Targets and results
 
