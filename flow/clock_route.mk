@@ -30,3 +30,4 @@ export HOLD_SLACK_MARGIN  = 0.15
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_session.tcl

@@ -1,22 +1,20 @@
 # ==============================================================================
 # eco.tcl                      Extraction and figures of a routed database
 # ==============================================================================
-# Run by flow.mk through the flow's 'run' target, once on the routed design
-# before the ECO (ECO_DB=5_route.odb, ECO_TAG=before) and once on its result
-# (ECO_DB=5_5_eco_new.odb, ECO_TAG=after). It extracts the design at both
+# Run by eco_repair.tcl in an openroad of its own, on the routed design
+# before the ECO round (ECO_DB=5_2_eco_before.odb, ECO_TAG=before) and on
+# its result (5_2_eco_after.odb, after). It extracts the design at both
 # corners with the kit's extraction rules, maximum for slow and minimum for
-# fast as sign-off extracts, writes 5_5_eco_TAG_CORNER.spef, times the
+# fast as sign-off extracts, writes 5_2_eco_TAG_CORNER.spef, times the
 # design in the flow SDC and logs the worst setup and hold slack at each
 # corner and the count of slew and capacitance violations (FLW 980, 981).
-# The number of figures that miss goes to 5_5_eco_TAG.misses, from which
-# flow.mk decides whether eco_repair.tcl runs.
+# The number of figures that miss goes to 5_2_eco_TAG.misses.
 #
 # Extraction orders the wires of the database it reads, and the router
-# then finds non-orthogonal wires in them (DRT-1010), so this script never
-# writes a database: the repair runs in a session of its own and reads the
-# SPEF files.
+# then finds non-orthogonal wires in them (DRT-1010), so this script runs
+# apart from the routing session and never writes a database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_DB) 5_route.sdc
+load_design $::env(ECO_DB) 5_1_grt.sdc
 
 set results $::env(RESULTS_DIR)
 set tag     $::env(ECO_TAG)
@@ -29,10 +27,10 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 foreach {corner kind} {slow max fast min} {
   extract_parasitics -ext_model_file $rules.$kind.calibre -lef_res
-  write_spef $results/5_5_eco_${tag}_$corner.spef
+  write_spef $results/5_2_eco_${tag}_$corner.spef
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_5_eco_${tag}_$corner.spef
+  read_spef -corner $corner $results/5_2_eco_${tag}_$corner.spef
 }
 
 set misses 0
@@ -51,12 +49,12 @@ utl::info FLW 981 "ECO $tag: $slew slew and $cap capacitance violations"
 incr misses [expr {$slew + $cap}]
 
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 3 > $::env(REPORTS_DIR)/5_5_eco_${tag}_setup.rpt
+  -digits 3 > $::env(REPORTS_DIR)/5_2_eco_${tag}_setup.rpt
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 3 > $::env(REPORTS_DIR)/5_5_eco_${tag}_hold.rpt
+  -digits 3 > $::env(REPORTS_DIR)/5_2_eco_${tag}_hold.rpt
 report_check_types -max_slew -max_capacitance -violators \
-  > $::env(REPORTS_DIR)/5_5_eco_${tag}_electrical.rpt
+  > $::env(REPORTS_DIR)/5_2_eco_${tag}_electrical.rpt
 
-set handle [open $results/5_5_eco_$tag.misses w]
+set handle [open $results/5_2_eco_$tag.misses w]
 puts $handle $misses
 close $handle

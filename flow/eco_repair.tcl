@@ -1,49 +1,60 @@
 # ==============================================================================
-# eco_repair.tcl               Timing and electrical repair on the routed design
+# eco_repair.tcl               ECO round on the extracted routed design
 # ==============================================================================
-# Run by flow.mk through the flow's 'run' target when eco.tcl has found a
-# figure that misses on the routed design (5_route.odb); otherwise flow.mk
-# copies the routed database unchanged. One repair round runs on the
-# routed design, with the parasitics of eco.tcl:
+# Sourced by route_session.tcl after the antenna rounds, in the session of
+# the detailed route (see antenna_rounds.tcl for why it stays there).
 #
-#   fillers out; incremental global route open; repair_design, setup repair
-#   by sizing and pin swaps, hold repair; the cells that did not change are
-#   locked while the new and resized ones are legalized; the nets whose
-#   pins changed are rerouted (incremental global route, detailed route);
-#   up to three antenna rounds; fillers back.
+# The routed design is written out and extracted and timed by eco.tcl in
+# an openroad of its own, since extraction orders the wires of the
+# database it reads and a later detailed_route then finds non-orthogonal
+# wires in them (DRT-1010, seen on a trial). Where a figure misses, one
+# repair round runs here with eco.tcl's parasitics:
+#
+#   incremental global route open; repair_design, setup repair by sizing
+#   and pin swaps, hold repair; the cells that did not change are locked
+#   while the new and resized ones are legalized; the wires of the nets
+#   whose pins changed or moved are destroyed; incremental global route
+#   closed; detailed route; antenna rounds.
 #
 # Setup repair does not buffer: with the global routes of a detailed-routed
 # design, rebuffering stopped with RSZ-0074 (no route to the pins) on a
-# trial. The result is 5_5_eco_new.odb, which flow.mk renames to
-# 5_5_eco.odb once eco.tcl has timed it.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-
-set results $::env(RESULTS_DIR)
-set block   [ord::get_db_block]
-
-# Same padding, layer reserve and congestion allowance as at global route
-source [file join [file dirname [info script]] global_route.tcl]
-
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# trial. eco.tcl then times the result again (FLW 980 and 981 in the logs
+# 5_2_eco_before.log and 5_2_eco_after.log).
 
 # Margins over the sign-off limits of zero slack
-set eco_setup_margin 0.05
-set eco_hold_margin  0.05
+set ::eco_setup_margin 0.05
+set ::eco_hold_margin  0.05
 
-# ------------------------------------------------------------------------------
-# State before the repair
-# ------------------------------------------------------------------------------
-proc eco_cells {} {
+# Extraction and figures of a database in RESULTS_DIR, in a child openroad;
+# returns the number of figures that miss, or -1 if the child stopped
+proc ::eco_figures {database tag} {
+  set results $::env(RESULTS_DIR)
+  file delete -force $results/5_2_eco_$tag.misses
+  set ::env(ECO_DB)  $database
+  set ::env(ECO_TAG) $tag
+  if {[catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                [file join $::route_dir eco.tcl] > $::env(LOG_DIR)/5_2_eco_$tag.log 2>@1} message]} {
+    utl::warn FLW 986 "ECO figures ($tag) stopped: $message; see 5_2_eco_$tag.log"
+    return -1
+  }
+  set handle [open $results/5_2_eco_$tag.misses]
+  set misses [string trim [read $handle]]
+  close $handle
+  foreach line [split [exec grep -E {FLW-098[01]} $::env(LOG_DIR)/5_2_eco_$tag.log] "\n"] {
+    puts $line
+  }
+  return $misses
+}
+
+proc ::eco_cells {} {
   set cells [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
 }
-proc eco_connections {} {
+
+proc ::eco_connections {} {
   set nets [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
@@ -58,115 +69,120 @@ proc eco_connections {} {
   return $nets
 }
 
-remove_fillers
-set cells_before [eco_cells]
-set nets_before  [eco_connections]
+proc ::eco_round {} {
+  set results $::env(RESULTS_DIR)
+  set block   [ord::get_db_block]
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-global_route -start_incremental -allow_congestion
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/5_5_eco_before_$corner.spef
-}
-foreach corner {slow fast} {
-  utl::info FLW 988 [format "Repair starts at %s: setup %.3f ns, hold %.3f ns" $corner \
-    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
-}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+  write_db $results/5_2_eco_before.odb
+  set misses [::eco_figures 5_2_eco_before.odb before]
+  if {$misses < 0} {
+    utl::warn FLW 986 "ECO: no figures of the routed design, so no repair round; the routed design stands"
+    return
+  }
+  if {$misses == 0} {
+    utl::info FLW 982 "ECO: no figure misses on the routed design, which stands"
+    return
+  }
+  utl::info FLW 985 "ECO: $misses figures miss on the routed design; one repair round"
 
-# Only new and resized cells move
-set changed {}
-set locked  {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]
-      || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-# A failed check is logged, not fatal: sign-off's placement check judges
-if {[catch {check_placement -verbose} message]} {
-  utl::warn FLW 989 "Placement check after the ECO legalization: $message"
-}
-set cells_after [eco_cells]
-set moved 0
-dict for {name cell} $cells_after {
-  if {[dict exists $cells_before $name]
-      && [lrange [dict get $cells_before $name] 1 2] ne [lrange $cell 1 2]} {
-    incr moved
-  }
-}
-utl::info FLW 983 "[llength $changed] new or resized cells; $moved cells that were there before moved"
+  # Same padding, layer reserve and congestion allowance as at global route
+  source [file join $::route_dir global_route.tcl]
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
 
-# Nets whose pins changed, or that reach a cell that changed. The resizer
-# and the incremental global route destroy most of their wires; the rest
-# go here.
-set dirty [dict create]
-set nets_after [eco_connections]
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set dirty $name 1
+  set cells_before [::eco_cells]
+  set nets_before  [::eco_connections]
+
+  # ----------------------------------------------------------------------------
+  # Repair
+  # ----------------------------------------------------------------------------
+  global_route -start_incremental -allow_congestion
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/5_2_eco_before_$corner.spef
   }
-}
-foreach name $changed {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] 1
+  foreach corner {slow fast} {
+    utl::info FLW 988 [format "Repair starts at %s: setup %.3f ns, hold %.3f ns" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -hold -hold_margin $::eco_hold_margin -skip_buffer_removal
+
+  # Only new and resized cells move
+  set changed {}
+  set locked  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]
+        || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set destroyed 0
-foreach name [dict keys $dirty] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # A failed check is logged, not fatal: sign-off's placement check judges
+  if {[catch {check_placement -verbose} message]} {
+    utl::warn FLW 989 "Placement check after the ECO legalization: $message"
+  }
+  set cells_after [::eco_cells]
+  set moved {}
+  dict for {name cell} $cells_after {
+    if {[dict exists $cells_before $name] && $name ni $changed
+        && [lrange [dict get $cells_before $name] 1 2] ne [lrange $cell 1 2]} {
+      lappend moved $name
+    }
+  }
+  utl::info FLW 983 "ECO: [llength $changed] new or resized cells; [llength $moved] unchanged cells moved"
+
+  # Nets whose pins changed, or that reach a cell that changed or moved. The
+  # resizer and the incremental global route destroy most of their wires;
+  # the rest go here.
+  set dirty [dict create]
+  dict for {name pins} [::eco_connections] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set dirty $name 1
+    }
+  }
+  foreach name [concat $changed $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set dirty [$net getName] 1
+      }
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 984 "ECO: [dict size $dirty] nets changed; $destroyed wires that were left destroyed"
+
+  global_route -end_incremental -allow_congestion
+  source [file join $::route_dir trunk_rule.tcl]
+
+  # ----------------------------------------------------------------------------
+  # Detailed route, antennas and figures after
+  # ----------------------------------------------------------------------------
+  if {[catch {detailed_route {*}$::route_args} message]} {
+    ::route_session_stop "ECO detailed route stopped: $message"
+  }
+  write_db $::route_db
+  ::antenna_rounds "ECO"
+
+  write_db $results/5_2_eco_after.odb
+  set misses [::eco_figures 5_2_eco_after.odb after]
+  if {$misses != 0} {
+    utl::warn FLW 987 "ECO: $misses figures still miss after the round; sign-off judges the result"
   }
 }
-utl::info FLW 984 "[dict size $dirty] nets changed; $destroyed wires that were left destroyed"
-
-global_route -end_incremental -allow_congestion
-source [file join [file dirname [info script]] trunk_rule.tcl]
-
-# ------------------------------------------------------------------------------
-# Detailed route and antennas
-# ------------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route {*}$route_args
-
-for {set round 1} {$round <= 3} {incr round} {
-  set over [check_antennas]
-  if {$over == 0} {
-    break
-  }
-  utl::info FLW 985 "ECO antenna round $round of 3: $over nets over the ratio"
-  repair_antennas
-  detailed_route {*}$route_args
-}
-set over [check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log]
-if {$over > 0} {
-  utl::warn FLW 986 "$over nets over the antenna ratio after the ECO"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $results/5_5_eco_new.odb

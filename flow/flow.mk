@@ -17,11 +17,11 @@ PLACE_SCRIPTS     = flow/placement_padding.tcl flow/scan_stitch.tcl flow/sram_ou
 CTS_SCRIPTS       = flow/clock_route.mk flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/placement_padding.tcl \
                     $(sort $(wildcard constraints/*))
 GRT_SCRIPTS       = flow/clock_route.mk flow/antenna.tcl flow/global_route.tcl flow/trunk_rule.tcl flow/route_overflow.tcl
-ROUTE_SCRIPTS     = flow/clock_route.mk flow/detail_route.tcl flow/antenna_rounds.tcl flow/global_route.tcl
-ECO_SCRIPTS       = flow/clock_route.mk flow/eco.tcl flow/eco_repair.tcl flow/global_route.tcl \
-                    flow/placement_padding.tcl flow/trunk_rule.tcl $(sort $(wildcard constraints/*))
+ROUTE_SCRIPTS     = flow/clock_route.mk flow/detail_route.tcl flow/route_session.tcl flow/antenna_rounds.tcl \
+                    flow/eco_repair.tcl flow/eco.tcl flow/global_route.tcl flow/placement_padding.tcl \
+                    flow/trunk_rule.tcl $(sort $(wildcard constraints/*))
 
-.PHONY: synth floorplan place cts grt route eco final views early check-floorplan
+.PHONY: synth floorplan place cts grt route final views early check-floorplan
 
 synth:     $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -29,7 +29,6 @@ place:     $(FLOW_RESULTS)/3_place.odb
 cts:       $(FLOW_RESULTS)/4_cts.odb
 grt:       $(FLOW_RESULTS)/5_1_grt.odb
 route:     $(FLOW_RESULTS)/5_route.odb
-eco:       $(FLOW_RESULTS)/5_5_eco.odb
 final:     $(FLOW_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
@@ -62,8 +61,6 @@ $(STAMPS)/grt.sha: always
 	$(call stamp,$(GRT_SCRIPTS))
 $(STAMPS)/route.sha: always
 	$(call stamp,$(ROUTE_SCRIPTS))
-$(STAMPS)/eco.sha: always
-	$(call stamp,$(ECO_SCRIPTS))
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -97,40 +94,16 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-# Antenna repair after detailed route is a stage of its own, so that a
-# round that fails keeps the routed database (flow/antenna_rounds.tcl)
+# Detailed route, then antenna rounds and one ECO round in the same session
+# (flow/route_session.tcl), then fill
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
-	rm -f $(FLOW_RESULTS)/5_2_antenna.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/antenna_rounds.tcl RUN_LOG_NAME_STEM=5_2_antenna
-	test -f $(FLOW_RESULTS)/5_2_antenna.done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing and electrical repair on the extracted routed design: figures
-# before (flow/eco.tcl), one repair round where a figure misses
-# (flow/eco_repair.tcl), and figures after
-$(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/eco.sha
-	rm -f $@ $(FLOW_RESULTS)/5_5_eco_new.odb $(FLOW_RESULTS)/5_5_eco_*.misses
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_before ECO_DB=5_route.odb ECO_TAG=before
-	@misses=$$(cat $(FLOW_RESULTS)/5_5_eco_before.misses); \
-	if [ "$$misses" = 0 ]; then \
-	  echo "ECO: no figure misses on the routed design, which stands"; \
-	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_5_eco_new.odb; \
-	else \
-	  echo "ECO: $$misses figures miss on the routed design; one repair round"; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco; \
-	fi
-	test -f $(FLOW_RESULTS)/5_5_eco_new.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_after ECO_DB=5_5_eco_new.odb ECO_TAG=after
-	mv $(FLOW_RESULTS)/5_5_eco_new.odb $@
-
-# The final step reads the ECO's database where the stock one copies
-# 5_route.odb (no density fill on this kit). It is not stamped, so its
-# hook is given here.
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_5_eco.odb flow/final_report.tcl
+# The final step is not stamped, so its hook is given here
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl
 	$(ORFS) clean_finish
-	cp $(FLOW_RESULTS)/5_5_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
-	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl
+	$(ORFS) do-finish PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl
 	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------

@@ -6,6 +6,9 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 export FLOORPLAN_UTILIZATION = 46
+# Frozen outline (specification, section 7.1)
+export FROZEN_DIE_WIDTH      = 3599.50
+export FROZEN_DIE_HEIGHT     = 2399.04
 export CORE_MARGIN_X         = 5.52
 export CORE_MARGIN_Y         = 5.44
 export MACRO_HALO            = 8.0

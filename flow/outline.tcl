@@ -1,5 +1,5 @@
 # ==============================================================================
-# outline.tcl                  L-shaped outline sized from the netlist
+# outline.tcl                  Frozen L-shaped outline, checked against the netlist
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -50,6 +50,15 @@ set height   [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.8 * $quad_c)) / 2.4}]
 # fall on the row and site grids.
 set height [expr {5.44 * round($height / 5.44)}]
 set width  [expr {2.30 * round(1.5 * $height / 2.30)}]
+puts [format "Outline: W %.2f um, H %.2f um from the netlist at %d%%" $width $height $::env(FLOORPLAN_UTILIZATION)]
+
+# The outline is frozen with the RTL (specification, section 7.1). Later
+# synthesis changes (the mapping of arrays to flip-flops added 376 cells)
+# moved the computed outline up by two rows, so the frozen one is used,
+# and the flow stops if the netlist no longer fits it at the planned
+# utilization within one point.
+set width  $::env(FROZEN_DIE_WIDTH)
+set height $::env(FROZEN_DIE_HEIGHT)
 
 set notch_x [expr {0.6 * $width}]
 set notch_y [expr {0.5 * $height}]
@@ -68,5 +77,9 @@ set core_area [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) - 0.2 
 puts [format "Outline: W %.2f um, H %.2f um, notch from x %.2f and y %.2f" $width $height $notch_x $notch_y]
 puts [format "Outline: cells %.0f um2 (flops as scan flops), macros %.0f um2, core L %.0f um2" \
   $cell_area $macro_area $core_area]
-puts [format "Outline: planned utilization %.1f%%" \
-  [expr {100.0 * ($cell_area + $macro_area + $tap_share * ($core_area - $macro_area)) / $core_area}]]
+set planned [expr {100.0 * ($cell_area + $macro_area + $tap_share * ($core_area - $macro_area)) / $core_area}]
+puts [format "Outline: planned utilization %.1f%%" $planned]
+if {abs($planned - $::env(FLOORPLAN_UTILIZATION)) > 1.0} {
+  error [format "The netlist fills %.1f%% of the frozen outline, not %d%% within one point" \
+    $planned $::env(FLOORPLAN_UTILIZATION)]
+}
