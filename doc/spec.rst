@@ -508,9 +508,13 @@ counted at the area of its scan twin, and rounds H to two rows and W to five
 sites so that the notch edges fall on the row and site grids.
 
 The RTL is frozen at its state of commit a30e4e0, the last change to it,
-and with it the outline below, which the flow computes from the frozen
+and with it the outline below, which the flow computed from the frozen
 netlist after scan replacement. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Since then the flow takes the frozen W
+and H as given and stops if the netlist fills them outside 46% by more than
+one point: a later synthesis change (arrays mapped to flip-flops, 376 cells
+more) had moved the computed outline two rows up, and the netlist of the
+fifth pass fills the frozen one at 46.1%.
 
 ==========================  ==============
 Frozen outline              Value

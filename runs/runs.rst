@@ -111,7 +111,7 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - -4.21
      - +0.51
      -
-     - 3599.5 x 2399.0
+     - not recorded; 3606.4 x 2404.5 if synthesized after e264a37
      - strips and the ground west of the weights column closed
    * - full-4
      - f760ec0
@@ -121,7 +121,7 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - -0.1
      - +0.15
      - 23 (pin gcells at SRAM top edges)
-     - 3599.5 x 2399.0
+     - 3606.4 x 2404.5 (computed, see the fourth-pass record)
      - stopped in the stock antenna repair's reroute (GRT-0232)
    * - full-5
      - 673dee1
@@ -131,7 +131,7 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 0.00
      - +0.15 (flow margin met)
      - 8 (pin gcells at SRAM top edges)
-     - 3599.5 x 2399.0
+     - 3606.4 x 2404.5 (computed, see the fourth-pass record)
      - routed with 2 router markers at the clk_core pin; stopped in the stock antenna step after detailed route (GRT-0183)
    * - full-6
      - a8910ef
@@ -141,9 +141,30 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 0.00
      - +0.15 (flow margin met)
      - 10 (pin gcells at SRAM top edges)
-     - 3599.5 x 2399.0
+     - 3606.4 x 2404.5 (computed, see the fourth-pass record)
      - antenna rounds as a stage left 1 net over; the final report stopped on the SPEF of the open clk_reg port stub; port nets leave the trunk rule (d75bf55), not yet run
+   * - full-7
+     - d7232ce
+     - 32
+     - routed, sign-off
+     - -0.406 (aged, sign-off)
+     - -3.25 (aged)
+     - -0.067 (ff, sign-off)
+     - 16 (pin gcells at SRAM top edges); router 0 violations
+     - 3606.4 x 2404.5 (computed, see the fourth-pass record)
+     - first whole ``make signoff`` from a clean checkout, SIGNOFF FAIL: 145 trunk nets opened by the antenna rounds of a new session; antenna rounds and an ECO round moved into the routing session, outline frozen (8e36904)
+   * - full-8
+     - 8e36904
+     - 32
+     - routed, sign-off
+     - +0.040 (aged, sign-off)
+     - 0.00
+     - -0.297 (shift, ss, sign-off); met in func and aged
+     - 22 (pin gcells at SRAM top edges); router 0 violations
+     - 3599.5 x 2399.0
+     - fifth pass from a clean checkout: routing, LVS, DRC, antennas clean; misses in shift hold and removal, electrical, one port register, mutants (pending list of c631007)
 
 The records of the runs are in the files beside this one: the clock-tree
-trials, the first, second and third full passes, the verification closure, and the earlier
-placement, format, synthesis and mutation records.
+trials, the first to fourth full passes (the fourth record also holds the
+fifth), the verification closure, and the earlier placement, format,
+synthesis and mutation records.
