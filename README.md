@@ -22,18 +22,20 @@ The design is **not signed off**. The RTL is frozen (specification, section
 the clock tree, routing with antenna repair and an ECO round, GDS, the own
 checks and the sign-off command.
 
-The fifth pass, `make signoff` in a new clone of commit 8e36904 with the
-pending list of commit c631007, gave SIGNOFF OPEN: every check that fails
-is on the pending list. Setup is met in every
-mode and corner (+0.040 ns in `aged` at ss), and routing, LVS, DRC,
-parasitics, antennas, IR drop and the RTL match pass. What fails stands in
-`signoff/pending` with its figure and cause: hold and removal in `shift` on
-the crossing into the core half of the register port, slew and capacitance
-on SRAM inputs and on buffers of the ECO round, one port register's clock
-skew, and the mutation score. The own checks miss the clock skew and
-insertion targets at ss, the trunk layers, and the four-state check on the
-final netlist (one scan output). The runs are recorded in `runs/`, the last
-two in the record of the fourth pass.
+The fifth pass, `make signoff` in a new clone of commit 8e36904, gave
+SIGNOFF FAIL, on misses that were listed and on three pending rows that no
+longer failed. With the pending list brought to its results (commit
+c631007), `make signoff` in the same clone, whose flow stages were all up to
+date, gave SIGNOFF OPEN: every check that fails is on the pending list.
+Setup is met in every mode and corner (+0.040 ns in `aged` at ss), and
+routing, LVS, DRC, parasitics, antennas, IR drop and the RTL match pass.
+What fails stands in `signoff/pending` with its figure and cause: hold and
+removal in `shift` on the crossing into the core half of the register port,
+slew and capacitance on SRAM inputs and on buffers of the ECO round, one
+port register's clock skew, and the mutation score. The own checks miss the
+clock skew and insertion targets at ss, the trunk layers, and the
+four-state check on the final netlist (one scan output). The runs are
+recorded in `runs/`, the last two in the record of the fourth pass.
 
 ## Targets and results
 
