@@ -268,11 +268,16 @@ mutants        1 of 2      25 of 30 (open)
 
 Why the flow did not repair the shift hold: flow.sdc keeps hold checks on
 the crossings, and timing the final database with it alone shows the path
-at -0.139 ns at ss. But the flow writes a stage SDC after each stage with
-write_sdc, and from 2_floorplan.sdc on each crossing's ``set_max_delay
--ignore_clock_latency`` is written with a ``set_false_path -hold`` beside
-it. Every later stage reads that file, and clock_tree.tcl's second reading
-of flow.sdc adds to it, so no repair saw these hold paths. It is not fixed.
+at -0.139 ns at ss (nominal extraction, no OCV derate). But the stage SDC
+that the flow writes after the floorplan (2_1_floorplan.sdc) and every
+later one carry a ``set_false_path -hold`` on each crossing, which
+1_synth.sdc does not. A round trip of flow.sdc through write_sdc alone adds
+none. The floorplan hook flow/scan_replace.tcl sources
+constraints/crossings.tcl again after the flop swap, inside a hook where
+``hold_crossings`` is not set, and that adds them; every later stage reads
+them, and clock_tree.tcl's second reading of flow.sdc only adds to them.
+The fix (set ``hold_crossings`` there) changes the floorplan stage, so the
+whole flow would run again; it is not made.
 
 The ECO round's capacitance misses are its own buffers: repair_design
 buffered long nets against wire lengths that the incremental global route
@@ -317,8 +322,8 @@ it was kept.
 8 What was not checked
 ======================
 
-- The ECO guard of section 6 was written but not run; no fix for the
-  stage SDCs was written.
+- The ECO guard of section 6 was written but not run, and the fix to
+  scan_replace.tcl was not made.
 - The clock gate cloning trial was judged on placement parasitics only.
 - The scratch runs of sections 2 and 7 were checked with ``routing``
   alone.
