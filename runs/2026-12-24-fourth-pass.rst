@@ -319,11 +319,24 @@ of the sums_1 memory, with 234 fF of routed load and a 4.3 ns slew
 (section 6). This run was for the routing session only; nothing else of
 it was kept.
 
-8 What was not checked
+8 Trial of the scan_replace.tcl fix
+===================================
+
+A new clone of bd295c6 with one uncommitted line, ``set hold_crossings 1``
+ahead of the second reading of constraints/crossings.tcl in
+flow/scan_replace.tcl, ran ``make signoff`` on eight threads at the end of
+the session. With the crossing hold now visible to the flow, the repair
+after the clock tree found 975 endpoints with hold violations and inserted
+6 buffers, and worst setup with the flow SDC was -0.76 ns after the tree
+and -3.46 ns after global route (TNS -97.3 ns), against -0.14 ns in the
+fifth pass. The fix therefore needs more than the one line; the run was
+stopped by hand in detailed route, and the line is not in the flow.
+
+9 What was not checked
 ======================
 
 - The ECO guard of section 6 was written but not run, and the fix to
-  scan_replace.tcl was not made.
+  scan_replace.tcl was tried only as far as section 8 says.
 - The clock gate cloning trial was judged on placement parasitics only.
 - The scratch runs of sections 2 and 7 were checked with ``routing``
   alone.
