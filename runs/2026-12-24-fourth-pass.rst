@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 Run record: fourth pass, trunk-net opens, ECO, fifth pass
-=====================================================
+=========================================================
 
 1 Fourth pass: the first whole sign-off run
 ============================================
