@@ -205,7 +205,7 @@ Global route          01:37       22 one-net edges at SRAM top edges, none
 Routing session       02:31       detailed route 0 violations; antenna rounds 69,
                                   5, then none; ECO round (below); 0 violations
 Final report, GDS     02:34
-Own checks, sign-off  about 03:05
+Own checks, sign-off  03:05       first sign-off run ended
 ====================  ==========  ==================================================
 
 The ECO round, with the flow SDC, extracted with the kit's maximum and
