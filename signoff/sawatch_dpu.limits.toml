@@ -128,3 +128,13 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_tile"
 max    = 10000
+
+# ------------------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------------------
+# The L of the specification on its 3:2 bounding box, W 3599.50 um by
+# H 2399.04 um (8,635,344 um2), fixed at RTL freeze. The figure counts the
+# bounding box; the notch is held out of the block by the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max    = 8635350
