@@ -20,18 +20,17 @@ if {![llength $core_to_reg] || ![llength $reg_to_core]} {
   error "crossings.tcl: no path found between clk_core and clk_reg"
 }
 
-# The functional clocks are asynchronous. Every path between them ends on a
-# synchronizer or on a bus held stable by a synchronized qualifier, so its
-# delay is bounded to one core period and its hold check is void.
+# The clocks are asynchronous in every mode. Every path between them ends on
+# a synchronizer or on a bus held stable by a synchronized qualifier, so its
+# delay is bounded to one core period and its hold check is void. In shift
+# no register loads from the other domain, since each chain stays in one
+# clock and scan enable selects the scan input, and a capture pulses the two
+# clocks in separate tester cycles.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_reg
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to $reg_to_core
 
-# Scan shift clocks both domains in phase, which times these paths for hold
-# as synchronous. The flow keeps that check, so that its hold repair covers
-# shift too, at no cost to the bound above.
-if {![info exists hold_crossings] || !$hold_crossings} {
-  # No hold check into the register side
-  set_false_path -hold -from [get_clocks clk_core] -to $core_to_reg
-  # No hold check into the core side
-  set_false_path -hold -from [get_clocks clk_reg] -to $reg_to_core
-}
+# No hold check into the register side
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_reg
+
+# No hold check into the core side
+set_false_path -hold -from [get_clocks clk_reg] -to $reg_to_core

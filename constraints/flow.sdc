@@ -6,7 +6,6 @@ set core_period     12.5
 set reg_period      40.0
 set aging           1.06
 set bound_crossings 1
-set hold_crossings  1
 
 # Scan enable stays free, so the flow repairs hold on the shift paths while
 # it closes setup on the aged functional ones.

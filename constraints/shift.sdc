@@ -7,9 +7,7 @@ set reg_period      50.0
 set aging           1.00
 set test_state      1
 
-# The tester drives both clocks in phase during shift, so paths between them
-# are timed as synchronous and need no bound.
-set bound_crossings 0
+set bound_crossings 1
 
 set matcher_budget  10.0
 set writer_budget   10.0

@@ -8,7 +8,8 @@
 # fast as sign-off extracts, writes 5_2_eco_TAG_CORNER.spef, times the
 # design in the flow SDC and logs the worst setup and hold slack at each
 # corner and the count of slew and capacitance violations (FLW 980, 981).
-# The number of figures that miss goes to 5_2_eco_TAG.misses.
+# The number of figures that miss goes to 5_2_eco_TAG.misses, and the
+# figures themselves to 5_2_eco_TAG.figures, by which the round is judged.
 #
 # Extraction orders the wires of the database it reads, and the router
 # then finds non-orthogonal wires in them (DRT-1010), so this script runs
@@ -33,13 +34,15 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results/5_2_eco_${tag}_$corner.spef
 }
 
-set misses 0
+set misses  0
+set figures {}
 foreach corner {slow fast} {
   set setup [sta::worst_slack -corner $corner -max]
   set hold  [sta::worst_slack -corner $corner -min]
   utl::info FLW 980 [format "ECO %s, %s corner: worst setup %.3f ns, worst hold %.3f ns" $tag $corner $setup $hold]
   if {$setup < 0} {incr misses}
   if {$hold < 0} {incr misses}
+  lappend figures setup_$corner $setup hold_$corner $hold
 }
 # The fanout count stops OpenROAD with a segmentation fault in CheckFanouts
 # here, so fanout is left to sign-off's electrical check.
@@ -47,6 +50,7 @@ set slew [sta::max_slew_violation_count]
 set cap  [sta::max_capacitance_violation_count]
 utl::info FLW 981 "ECO $tag: $slew slew and $cap capacitance violations"
 incr misses [expr {$slew + $cap}]
+lappend figures slew_violations $slew capacitance_violations $cap
 
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $::env(REPORTS_DIR)/5_2_eco_${tag}_setup.rpt
@@ -57,4 +61,7 @@ report_check_types -max_slew -max_capacitance -violators \
 
 set handle [open $results/5_2_eco_$tag.misses w]
 puts $handle $misses
+close $handle
+set handle [open $results/5_2_eco_$tag.figures w]
+puts $handle $figures
 close $handle

@@ -18,8 +18,9 @@
 #
 # Setup repair does not buffer: with the global routes of a detailed-routed
 # design, rebuffering stopped with RSZ-0074 (no route to the pins) on a
-# trial. eco.tcl then times the result again (FLW 980 and 981 in the logs
-# 5_2_eco_before.log and 5_2_eco_after.log).
+# trial. eco.tcl then extracts and times the result again (FLW 980 and 981
+# in the logs 5_2_eco_before.log and 5_2_eco_after.log), and a round that
+# makes any figure worse is undone (FLW 992).
 
 # Margins over the sign-off limits of zero slack
 set ::eco_setup_margin 0.05
@@ -97,6 +98,7 @@ proc ::eco_round {} {
   # ----------------------------------------------------------------------------
   # Repair
   # ----------------------------------------------------------------------------
+  source [file join $::route_dir repair_cells.tcl]
   global_route -start_incremental -allow_congestion
   foreach corner {slow fast} {
     read_spef -corner $corner $results/5_2_eco_before_$corner.spef
@@ -182,7 +184,43 @@ proc ::eco_round {} {
 
   write_db $results/5_2_eco_after.odb
   set misses [::eco_figures 5_2_eco_after.odb after]
+
+  # A round that makes any figure worse is undone
+  if {$misses < 0} {
+    set worse {{no figures after the round}}
+  } else {
+    set worse [::eco_worse $results/5_2_eco_before.figures $results/5_2_eco_after.figures]
+  }
+  if {[llength $worse]} {
+    file copy -force $results/5_2_eco_before.odb $::route_db
+    utl::warn FLW 992 "ECO round undone ([join $worse {, }]); the routed design from before it stands as 5_2_route.odb"
+    exit 0
+  }
   if {$misses != 0} {
     utl::warn FLW 987 "ECO: $misses figures still miss after the round; sign-off judges the result"
   }
+}
+
+# Figures that got worse from one figures file to the other. Slacks are
+# compared to the picosecond and violation counts exactly.
+proc ::eco_worse {before_file after_file} {
+  set figures {}
+  foreach file [list $before_file $after_file] {
+    set handle [open $file]
+    lappend figures [string trim [read $handle]]
+    close $handle
+  }
+  lassign $figures before after
+  set worse {}
+  dict for {name value} $before {
+    if {![dict exists $after $name]} {
+      lappend worse "$name missing"
+      continue
+    }
+    set change [expr {[dict get $after $name] - $value}]
+    if {[string match *_violations $name] ? $change > 0 : $change < -0.001} {
+      lappend worse [format "%s %s to %s" $name $value [dict get $after $name]]
+    }
+  }
+  return $worse
 }

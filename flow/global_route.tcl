@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] placement_padding.tcl]
+source [file join [file dirname [info script]] repair_cells.tcl]
 
 # The stock 20% reserve on every layer left overflow only in the channels
 # around the macros, at 13% mean usage. The reserve stays on met1, where the

@@ -1,0 +1,54 @@
+# ==============================================================================
+# repair_cells.tcl             Cells that each kind of repair may use
+# ==============================================================================
+
+# Delay cells serve hold repair only, and x1 buffers drive no long net. The
+# resizer otherwise took clkdlybuf4s15_1 as fanout buffers on SRAM read data
+# (2.4 ns at ss on one path) and clkbuf_1 on routed nets whose length the ECO
+# round could not see. repair_design and setup repair run with these cells
+# set dont_use, and hold repair runs with them free.
+set ::repair_setup_only_cells {}
+foreach pattern {clkdlybuf4s* dlygate* dlymetal* buf_1 clkbuf_1} {
+  foreach cell [get_lib_cells */sky130_fd_sc_hd__$pattern] {
+    if {[get_name $cell] ni $::env(DONT_USE_CELLS)} {
+      lappend ::repair_setup_only_cells $cell
+    }
+  }
+}
+if {![llength $::repair_setup_only_cells]} {
+  utl::error FLW 990 "repair_cells.tcl: no delay cell or x1 buffer found in the loaded libraries"
+}
+
+proc ::repair_with_setup_cells {command args} {
+  set_dont_use $::repair_setup_only_cells
+  catch {uplevel 1 [list $command {*}$args]} result options
+  unset_dont_use $::repair_setup_only_cells
+  return -options $options $result
+}
+
+# ------------------------------------------------------------------------------
+# Wrapped repair commands
+# ------------------------------------------------------------------------------
+if {[info commands ::repair_design_stock] eq ""} {
+  rename ::repair_design ::repair_design_stock
+  proc ::repair_design {args} {
+    ::repair_with_setup_cells ::repair_design_stock {*}$args
+  }
+
+  # A call without -setup or -hold repairs both, so it is split in two,
+  # setup first, as repair_timing itself orders them.
+  rename ::repair_timing ::repair_timing_stock
+  proc ::repair_timing {args} {
+    set hold_only  [expr {"-hold" in $args && "-setup" ni $args}]
+    set setup_only [expr {"-setup" in $args && "-hold" ni $args}]
+    if {$hold_only || "-recover_power" in $args} {
+      return [::repair_timing_stock {*}$args]
+    }
+    if {$setup_only} {
+      return [::repair_with_setup_cells ::repair_timing_stock {*}$args]
+    }
+    ::repair_with_setup_cells ::repair_timing_stock -setup {*}$args
+    ::repair_timing_stock -hold {*}$args
+  }
+}
+utl::info FLW 991 "Repair cells: [llength $::repair_setup_only_cells] delay cells and x1 buffers kept to hold repair"
