@@ -49,9 +49,9 @@ fourstate-final: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/fourstate.py --out build/fourstate/final $(FLOW_RESULTS)/6_final.v
 
 # ------------------------------------------------------------------------------
-# Own checks of the final layout
+# Own checks
 # ------------------------------------------------------------------------------
-.PHONY: clock-checks scan-shift check-final own-checks sram-corners
+.PHONY: clock-checks scan-shift check-final own-checks sram-corners landing
 
 clock-checks: $(FLOW_RESULTS)/6_final.gds
 	python3 scripts/clock_checks.py $(FLOW_RESULTS)/6_final.odb --work build/clock/final
@@ -67,9 +67,13 @@ check-final: $(FLOW_RESULTS)/6_final.gds
 sram-corners: $(FLOW_RESULTS)/4_cts.odb
 	python3 flow/sram_corners.py build/sram_corners --database $<
 
+# Up-pass landing on the bench runs, from the sources alone
+landing:
+	python3 scripts/landing_check.py --out build/landing
+
 # Every check runs, so that one miss does not hide another, and the target
 # fails if any of them failed
-OWN_CHECKS = clock-checks scan-shift check-final fourstate-final
+OWN_CHECKS = clock-checks scan-shift check-final fourstate-final landing
 
 own-checks:
 	@failed=""; \

@@ -262,6 +262,14 @@ module sawatch_dpu_tb;
   endfunction
 
   task automatic finish_bench();
+`ifdef UPWARD_LANDING
+    upward_landing::report();
+    if (upward_landing::failures() != 0)
+      fail($sformatf("%0d upward pass nodes missed the landing limit of %0d cycles, %0d faults in the order list reads",
+                     upward_landing::misses, upward_landing::LIMIT, upward_landing::faults));
+    if (upward_landing::passes < tiles_checked + tiles_generic)
+      fail($sformatf("the landing monitor saw %0d upward passes for %0d tiles", upward_landing::passes, tiles_checked + tiles_generic));
+`endif
     $display("SUMMARY %s: %0d tiles equal to the model, %0d tiles checked for pass-through only, %0d tiles lost to core resets, %0d errors",
              test_name, tiles_checked, tiles_generic, tiles_flushed, errors);
     if (errors == 0)
@@ -835,6 +843,9 @@ module sawatch_dpu_tb;
     bit taken_out;
 
     core_cycle++;
+`ifdef UPWARD_LANDING
+    upward_landing::cycle = core_cycle;
+`endif
 
     // core reset through the four-stage synchronizer
     if (rst_core_n !== 1'b1) begin
@@ -1191,6 +1202,9 @@ module sawatch_dpu_tb;
   task automatic core_reset_assert();
     rst_core_n     = 1'b0;
     last_core_fall = $realtime;
+`ifdef UPWARD_LANDING
+    upward_landing::core_reset();
+`endif
   endtask
 
   task automatic core_reset_release();
@@ -1983,6 +1997,9 @@ module sawatch_dpu_tb;
   // ============================================================================
   task automatic init_state();
     errors               = 0;
+`ifdef UPWARD_LANDING
+    upward_landing::start();
+`endif
     pace_mode            = PACE_FULL;
     pace_gap             = 1;
     ready_mode           = READY_HIGH;

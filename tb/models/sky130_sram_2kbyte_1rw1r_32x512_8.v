@@ -94,4 +94,26 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       dout1 <= #(DELAY) mem[addr1_reg];
   end
 
+`ifdef UPWARD_LANDING
+  // ----------------------------------------------------------------------------
+  // Upward landing monitor
+  // ----------------------------------------------------------------------------
+  import upward_landing::*;
+
+  integer role;
+
+  initial
+    role = role_of($sformatf("%m"));
+
+  always @(posedge clk1) begin
+    if (csb1 === 1'b0 && role == ORDER)
+      order_read(addr1, mem[addr1]);
+  end
+
+  always @(posedge clk0) begin
+    if (csb0 === 1'b0 && web0 === 1'b0 && (role == SUMS_0 || role == SUMS_1))
+      sums_write(role, addr0);
+  end
+`endif
+
 endmodule
