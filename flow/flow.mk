@@ -21,7 +21,7 @@ ROUTE_SCRIPTS     = flow/clock_route.mk flow/detail_route.tcl flow/route_session
                     flow/eco_repair.tcl flow/eco.tcl flow/repair_cells.tcl flow/global_route.tcl flow/placement_padding.tcl \
                     flow/trunk_rule.tcl $(sort $(wildcard constraints/*))
 
-.PHONY: synth floorplan place cts grt route final views early check-floorplan
+.PHONY: synth floorplan place cts grt route final early check-floorplan
 
 synth:     $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -107,21 +107,6 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb flow/final_report.tcl
 	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-# Each timing model is written in a session with its corner alone, because
-# with both loaded the fast model gets the slow clock-to-output delays.
-VIEWS = build/views
-
-views: $(FLOW_RESULTS)/6_final.gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/sawatch_dpu_slow.lib $(FLOW_RESULTS)/sawatch_dpu_fast.lib \
-	   $(FLOW_RESULTS)/sawatch_dpu.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-	   $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
-
-# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 early: $(FLOW_RESULTS)/3_place.odb
@@ -146,3 +131,5 @@ signoff: $(FLOW_RESULTS)/6_final.gds power-sources
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/full || status=1; \
 	exit $$status
+
+include flow/views.mk

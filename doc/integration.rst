@@ -1,0 +1,385 @@
+=================================
+Sawatch-DPU Integration Datasheet
+=================================
+
+1 Block
+=======
+
+Sawatch-DPU is delivered as a hard block, `sawatch_dpu`, on an L-shaped
+outline in sky130hd. It holds about 47,000 standard cells after synthesis
+and ten SRAM macros, routes its signals on met1 to met4, and takes its supply from
+met5 straps that end on its edges. The matcher's tile buffers sit in the
+notch of the L. The function and the ports are given in the Specification
+and in the Interface Specification.
+
+`make views` writes the views below into `build/views`. The figures of
+this datasheet come from the fifth pass (8e36904), unless a table says
+otherwise, and will be replaced by those of the release run.
+
+=========================  ==========================  =================================================
+View                       File                        Made by
+=========================  ==========================  =================================================
+Layout                     `sawatch_dpu.gds`           the flow, copied
+Abstract                   `sawatch_dpu.lef`           `scripts/block_lef.py` from the final database
+Netlist with scan          `sawatch_dpu.v`             the flow, copied
+Parasitics, ss and ff      `sawatch_dpu_ss.spef`,      OpenRCX with the kit's maximum and minimum rules
+                           `sawatch_dpu_ff.spef`
+Constraints, one a mode    `sawatch_dpu_func.sdc`,     each mode's SDC resolved against the netlist
+                           `sawatch_dpu_aged.sdc`,
+                           `sawatch_dpu_shift.sdc`
+Timing models              `sawatch_dpu_ss.lib`,       `write_timing_model`, one corner a session,
+                           `sawatch_dpu_ff.lib`        moved to the mode's derates (section 5)
+=========================  ==========================  =================================================
+
+`make views-compare` checks the abstract against the GDS and the timing
+models against the routed design (section 5.2).
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a 3:2 bounding box without its northeast corner. The LEF gives
+the bounding box as SIZE, and its obstructions cover the L alone on li1 and
+met1 to met5, so the notch is free on every layer. The figures are listed
+below.
+
+==============================  =================================
+Figure                          Value
+==============================  =================================
+Bounding box (SIZE)             3599.50 um x 2399.04 um
+Notch, lower left corner        (2159.70 um, 1199.52 um)
+Notch, upper right corner       (3599.50 um, 2399.04 um)
+L, lower leg                    (0, 0) to (3599.50, 1199.52) um
+L, upper leg                    (0, 1199.52) to (2159.70, 2399.04) um
+Origin                          lower left corner of the box
+==============================  =================================
+
+The obstructions leave one minimum spacing clear around each signal pin on
+its own layer, so that the parent reaches the pin from outside the L. The
+supply pins lie under the met5 obstruction.
+
+2.2 Pins
+--------
+
+The signal pins are listed below by edge. Each pin is a rectangle on the
+edge of the L, 1.0 um deep, 0.14 um wide on met2 and 0.30 um wide on met3.
+The position is the centre of the pin, and the budget is the external delay
+of section 4 in `func` and `aged`, in which `scan_en` and `test_mode` are
+held static. The table is written by `scripts/handoff_figures.py` from the
+final database of the fifth pass (8e36904).
+
+===========  ===================  =========  =====  ===============================  ===========
+Edge         Pin                  Direction  Layer  Position (um)                    Budget (ns)
+===========  ===================  =========  =====  ===============================  ===========
+notch floor  ``in_valid``         input      met2   x 2801.63, y 1199.02             4.40
+notch floor  ``in_ready``         output     met2   x 2806.23, y 1199.02             4.40
+notch floor  ``in_last``          input      met2   x 2810.83, y 1199.02             4.40
+notch floor  ``in_data[31:0]``    input      met2   x 2815.43 to 2958.03, y 1199.02  4.40
+notch wall   ``clk_core``         input      met3   y 1217.54, x 2159.20
+notch wall   ``rst_core_n``       input      met3   y 1221.62, x 2159.20             6.25
+south        ``out_valid``        output     met2   x 2971.37, y 0.50                6.25
+south        ``out_ready``        input      met2   x 2975.05, y 0.50                6.25
+south        ``out_last``         output     met2   x 2978.73, y 0.50                6.25
+south        ``out_data[15:0]``   output     met2   x 2982.41 to 3037.61, y 0.50     6.25
+west         ``clk_reg``          input      met3   y 768.06, x 0.50
+west         ``rst_reg_n``        input      met3   y 772.14, x 0.50                 6.25
+west         ``reg_req``          input      met3   y 776.22, x 0.50                 18.00
+west         ``reg_we``           input      met3   y 780.30, x 0.50                 18.00
+west         ``reg_addr[7:0]``    input      met3   y 784.38 to 812.94, x 0.50       18.00
+west         ``reg_wdata[31:0]``  input      met3   y 817.02 to 943.50, x 0.50       18.00
+west         ``reg_ack``          output     met3   y 947.58, x 0.50                 18.00
+west         ``reg_rdata[31:0]``  output     met3   y 951.66 to 1078.14, x 0.50      18.00
+west         ``scan_en``          input      met3   y 1082.22, x 0.50                static
+west         ``test_mode``        input      met3   y 1086.30, x 0.50                static
+west         ``scan_in[7:0]``     input      met3   y 1090.38 to 1118.94, x 0.50     6.25
+west         ``scan_out[7:0]``    output     met3   y 1123.02 to 1151.58, x 0.50     6.25
+===========  ===================  =========  =====  ===============================  ===========
+
+Bus bits are placed in order, the lowest bit first, at a pitch of 4.60 um
+on met2 and 4.08 um on met3. Each input pin carries the gate area of its
+port buffer and each output the diffusion area of its driver, so the
+parent's antenna repair sees the block's side of every net.
+
+The abstract was compared once with the GDS of the fifth pass (8e36904) by
+`scripts/lef_gds_compare.py`. The bounding box and the boundary layer
+agree, no li1 or metal shape lies in the notch, and every one of the 151
+signal pins and 177 supply pin shapes has the same rectangle in the GDS,
+with its label on it.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other in every mode. Their
+targets are listed below.
+
+==========  =========  ===========  ==========================  ==============================
+Clock       Function   Scan shift   Entry                       Insertion delay, ss / tt / ff
+==========  =========  ===========  ==========================  ==============================
+`clk_core`  80 MHz     20 MHz       notch wall, inner corner    4.369 / 2.518 / 1.737 ns
+`clk_reg`   25 MHz     20 MHz       west edge                   3.908 / 2.174 / 1.470 ns
+==========  =========  ===========  ==========================  ==============================
+
+The insertion delay is that of the latest register or SRAM clock pin, from
+the own clock checks of the fifth pass (8e36904). At ss it is above the
+3.5 ns target on both clocks (section 9). The parent must time the block
+with propagated clocks, because the models carry the insertion delay in
+their clock tree arcs (section 5).
+
+3.2 Resets
+----------
+
+Each domain has its own active-low reset pin, synchronized inside the block
+in four stages, so both assertion and release take effect four or five
+rising edges of the domain's clock after the pin changes. The clocks must
+run while a reset is held. The minimum lengths at the functional
+frequencies are listed below.
+
+==============  ==========================================================  ============
+Reset           Held low for at least                                       At 80/25 MHz
+==============  ==========================================================  ============
+`rst_core_n`    8 cycles of `clk_core`                                      100 ns
+`rst_reg_n`     8 cycles of `clk_reg`, and 8 cycles of `clk_core`           320 ns
+==============  ==========================================================  ============
+
+`rst_reg_n` also resets the core half of the register crossing through a
+synchronizer on `clk_core`, which is why its length covers both clocks. No
+order between the two resets is required, and they may be asserted and
+released together or apart. The effect of each reset alone is given below.
+
+====================  ===================================================  ========================================
+Reset                 Clears                                               Keeps
+====================  ===================================================  ========================================
+`rst_core_n` alone    every tile in the block, partly received, in         loaded and working tables, status flags,
+                      construction, in traversal or partly sent            counters and the register port
+`rst_reg_n` alone     the loaded table, a pending commit, STATUS[2:0],     the working table, every tile in flight
+                      the counters and any register transfer               and both streams
+Both                  all of the above                                     the working table
+====================  ===================================================  ========================================
+
+From the internal assertion to the internal release, `in_ready` and
+`out_valid` are 0 in core reset and `reg_ack` is 0 in register reset. A
+tile partly sent when the core reset is asserted ends without `out_last`.
+The working table has no reset, so software must commit a table before the
+first tile after power-up. The outcomes at the ports in each phase of a
+transfer are given in the Interface Specification, sections 5 and 6.
+
+4 Port budgets
+==============
+
+The parent must meet the external delays below with the drivers and loads
+given. They are the constraints of the `func` and `aged` modes, which hold
+`scan_en` and `test_mode` at 0, and in `shift` every port has 10 ns on a
+50 ns period. Each external delay is
+counted from the clock edge as it reaches the block's registers, at the
+mean arrival of their clock pins, which in the fifth pass (8e36904) lies
+3.755 ns (`clk_core`) and 3.917 ns (`clk_reg`) after the clock pin at ss
+and 1.428 ns and 1.451 ns after it at ff.
+
+===============================  =======  =========  ===========  ===========
+Ports                            Period   External   Driver       Load
+===============================  =======  =========  ===========  ===========
+`in_*`, abutting matcher         12.5 ns  4.40 ns    `buf_4`      10 fF
+`out_*`, across the die          12.5 ns  6.25 ns    `buf_4`      20 fF
+`reg_*`                          40 ns    18.0 ns    `buf_2`      10 fF
+`rst_core_n`, `scan_*` of        12.5 ns  6.25 ns    `buf_2`      20 fF
+chains 1 to 7
+`rst_reg_n`, `scan_*` of         40 ns    6.25 ns    `buf_2`      20 fF
+chain 0
+===============================  =======  =========  ===========  ===========
+
+The block's use of each budget is given below, from the routed design of
+the fifth pass (8e36904) extracted at ss with the kit's maximum rules. The
+internal share is the period less the external delay and the setup
+uncertainty, and the use is that share less the worst setup slack at ss.
+The last column is the worst hold slack at ff. The table is written by
+`scripts/handoff_figures.py`.
+
+=================  =============  =============  =====================  =====================  ===================
+Ports              External (ns)  Internal (ns)  Used, func ss (slack)  Used, aged ss (slack)  Hold slack, func ff
+=================  =============  =============  =====================  =====================  ===================
+``in_*`` inputs    4.40           7.70           6.48 (+1.222)          6.76 (+0.938)          +0.216
+``in_*`` outputs   4.40           7.70           2.40 (+5.301)          2.54 (+5.156)          +0.537
+``out_*`` inputs   6.25           5.85           4.82 (+1.026)          5.05 (+0.803)          +0.303
+``out_*`` outputs  6.25           5.85           1.72 (+4.127)          1.82 (+4.028)          +0.320
+``reg_*`` inputs   18.00          20.80          9.94 (+10.864)         10.46 (+10.336)        +0.134
+``reg_*`` outputs  18.00          20.80          1.46 (+19.338)         1.55 (+19.250)         +0.312
+=================  =============  =============  =====================  =====================  ===================
+
+The matcher inputs are the tightest budget, with 0.94 ns left at end of
+life. A parent that balances its own registers to the block's clock pin
+rather than to the block's registers moves every budget by the insertion
+delay above.
+
+5 Timing models
+===============
+
+5.1 Corners and derates
+-----------------------
+
+The two Liberty models serve different checks, as listed below. Each was
+written by `write_timing_model` in an openroad session with its corner
+alone, from the mode's SDC without the driving cell on the clock ports.
+
+=====================  ================  =====  ==========================================
+Model                  Mode              Use    Output arcs
+=====================  ================  =====  ==========================================
+`sawatch_dpu_ss.lib`   `aged` at ss      setup  latest arrival, with the late derates
+`sawatch_dpu_ff.lib`   `func` at ff      hold   earliest arrival, with the early derates
+=====================  ================  =====  ==========================================
+
+`write_timing_model` sets every `set_timing_derate` aside while it works,
+so it writes nominal arcs. `scripts/handoff_views.py` therefore measures
+every port arc on the routed design twice, with the mode's derates (5% OCV,
+the 6% aging of `aged` on data-path cells, 10% on the SRAMs) and without
+them, and moves each model arc by the difference. Every nominal check arc
+matched its model arc within 0.01 ps before it was moved. An output table
+is moved as a whole, so that it gives the routed figure at the load that a
+parent's timing sums, the model pin's capacitance and the SDC load. Away
+from that load the table keeps the slope of the driver's lumped model.
+
+The parent must observe three rules:
+
+- Time the block with propagated clocks. The models' clock tree arcs stand
+  for the block's insertion delay, and with an ideal clock OpenSTA leaves
+  the insertion delay out of every arc (by 1.2 to 4.2 ns).
+- Keep the parent's OCV derates off the model cell (for example
+  `set_timing_derate -cell_delay 1.0` on its library cell), since its arcs
+  already hold the block's derates.
+- Judge hold with the ff model and setup with the ss model, because the
+  output arcs of each hold the earliest or the latest arrival only.
+
+5.2 Comparison with the routed design
+-------------------------------------
+
+`scripts/model_compare.py` times each model in OpenSTA, in a wrapper with
+the mode's periods and loads, and compares every port arc with the routed
+design under the mode's derates. The largest differences on the fifth pass
+(8e36904) are given below, for the delivered models and for the output of
+`write_timing_model` alone.
+
+=====  ===========================  ================  ==========================
+Model  Arcs                         Delivered model   `write_timing_model` alone
+=====  ===========================  ================  ==========================
+ss     input setup                  0.01 ps           -1146 ps (`reg_addr[3]`)
+ss     input hold                   0.01 ps           -348 ps (`scan_in[4]`)
+ss     output, latest arrival       0.01 ps           -390 ps (`scan_out[5]`)
+ff     input setup                  0.01 ps           -205 ps (`reg_addr[3]`)
+ff     input hold                   0.00 ps           -127 ps (`scan_in[4]`)
+ff     output, earliest arrival     0.01 ps           +188 ps (`out_data[4]`)
+=====  ===========================  ================  ==========================
+
+A negative difference is a margin or an arrival that the model gives too
+small. Without the derates the ss model would hide up to 1.15 ns of setup
+on the register port, and the ff model would place outputs up to 0.19 ns
+later than they arrive, which hides hold at the parent.
+
+6 Scan
+======
+
+The block has full scan with eight chains, stitched at layout. Each chain
+stays in one clock, so no chain has a lockup latch. The chains are listed
+below, from the final netlist of the fifth pass (8e36904).
+
+=======  ==========  ============  ============  =============
+Chain    Clock       Flip-flops    Input         Output
+=======  ==========  ============  ============  =============
+0        `clk_reg`   320           `scan_in[0]`  `scan_out[0]`
+1 to 7   `clk_core`  977 or 978    `scan_in[n]`  `scan_out[n]`
+=======  ==========  ============  ============  =============
+
+In shift, `scan_en` and `test_mode` are held at 1 and both clocks run at up
+to 20 MHz. `test_mode` forces every clock gate open and routes each reset
+pin past its synchronizer, so the tester must hold `rst_core_n` and
+`rst_reg_n` inactive throughout. In functional operation both pins are held
+at 0. The two clocks are asynchronous in shift as in function, and every
+crossing keeps its 12.5 ns bound and has no hold check. A capture must
+therefore pulse `clk_reg` and `clk_core` in separate tester cycles, because
+a common pulse would load `working_table` from `loaded_table` with no
+defined hold.
+
+7 Power
+=======
+
+7.1 Supplies and feed points
+----------------------------
+
+The block has one supply pair, `VDD` and `VSS`, at 1.60 V at the slow
+corner, and the SRAMs take the same supply on their `vccd1` and `vssd1`
+pins. The grid is listed below.
+
+=======  ==========  ========  ========  ===============================================
+Layer    Direction   Width     Pitch     Connection
+=======  ==========  ========  ========  ===============================================
+met1     horizontal  0.48 um   row       rails on the cell rows, to met4
+met4     vertical    1.60 um   59.80 um  straps, to met1 and met5
+met5     horizontal  6.00 um   68.00 um  straps to the edges, to met4 and the SRAM pins
+=======  ==========  ========  ========  ===============================================
+
+The LEF pins are the met5 straps as the grid gives them, 35 of `VDD` and
+35 of `VSS`, with their centres at y = 73.44 um + 68 k um for `VDD` and
+y = 39.44 um + 68 k um for `VSS` (k = 0 to 34). Each strap must be fed at
+both ends, where the parent's straps continue: at the west edge for all 70,
+at the east edge (x = 3599.5 um) for the 34 straps up to y = 1161.44 um,
+and at x = 2159.7 um, the line of the notch wall, for the other 36. No
+supply shape lies in the notch.
+
+7.2 Static IR drop
+------------------
+
+The block's own static drop was judged at ss with 6 mW in every SRAM and
+an ideal source at each of the 140 strap ends. The sign-off run of the
+fifth pass (8e36904) gave the figures below, at 141.0 mW in all, of which
+101.6 mW are in the SRAMs.
+
+======  ======================  ======  ===================================
+Rail    Block drop              Limit   Left to the parent up to the ends
+======  ======================  ======  ===================================
+`VDD`   0.60% (9.54 mV)         3%      2.40% (38.5 mV)
+`VSS`   0.48% (7.75 mV)         3%      2.52% (40.3 mV)
+======  ======================  ======  ===================================
+
+The drops of the two levels add, so the parent's grid must hold the drop
+from its supply to every strap end of the block within the share in the
+last column, judged at the same conditions.
+
+8 SRAM timing
+=============
+
+The kit gives the SRAM macros a typical view only. From the release run
+on, the flow and sign-off time them at ss and ff with views scaled from the
+typical one by the kit's standard-cell delay ratio between that corner and
+typical (1.722 at ss, 0.675 at ff), and the SRAM arcs keep a 10% derate
+each way on top. Every figure of this datasheet from the fifth pass
+(8e36904) rests instead on the typical view at every corner with the same
+10% derate. All figures that include SRAM arcs are therefore estimates,
+including the worst setup path of the block, which starts at an SRAM read
+port.
+
+9 Open items
+============
+
+The block is not signed off. The items below were open after the fifth
+pass (8e36904). The release run will state which of them remain.
+
+==================================  ==========================================  ==========================================
+Item                                Fifth pass (8e36904)                        Effect at integration
+==================================  ==========================================  ==========================================
+Hold and removal in `shift`         -0.297 ns hold and -0.099 ns removal at ss  scan shift; judged again in the release
+                                    on the register crossing                    run with asynchronous clocks (section 6)
+Slew and capacitance                up to 4.50 ns on 55 SRAM input pins at ss,  internal; no port is affected
+                                    up to 203 fF on 16 ECO buffers
+Port register skew                  0.777 ns at ss on one `clk_core` port       internal
+                                    register, against 0.5 ns
+Clock skew and insertion            `clk_core` skew 1.136 ns and insertion      the parent's clock balancing sees the
+                                    4.369 ns at ss, against 0.6 and 3.5 ns      insertion delay of section 3.1
+Clock trunk layers                  1,638 runs of `clk_core` trunk nets off     internal
+                                    met3 and met4
+Four-state check of the netlist     `scan_out[2]` unknown after reset; the      `scan_out[2]` must not be used before a
+                                    RTL has since reset the cause               chain is flushed
+Mutation score                      25 of 30, against 26                        none
+==================================  ==========================================  ==========================================
