@@ -63,7 +63,7 @@ module aggregation #(
     localparam int NODES       = 1024;
     localparam int QUEUE_DEPTH = 8;
     localparam int WRITE_DEPTH = 8;
-    localparam int RECENT      = 8;
+    localparam int RECENT      = 7;
 
     localparam logic [1:0] LEFT  = 2'd0;
     localparam logic [1:0] UP    = 2'd1;
@@ -136,8 +136,14 @@ module aggregation #(
     assign early_entry = upward ? unpack_entry(order_p1_rdata[31:16]) : unpack_entry(order_p1_rdata[15:0]);
     assign late_entry  = upward ? unpack_entry(order_p1_rdata[15:0]) : unpack_entry(order_p1_rdata[31:16]);
 
-    always_ff @(posedge clk) begin
-        if (word_valid[2]) begin
+    // The entries are reset because the decision reads the head before the
+    // first word arrives, and its fields enter the reset pipeline stages.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int k = 0; k < QUEUE_DEPTH; k++) begin
+                queue[k] <= '0;
+            end
+        end else if (word_valid[2]) begin
             queue[queue_write]        <= early_entry;
             queue[queue_write + 3'd1] <= late_entry;
         end
@@ -167,10 +173,11 @@ module aggregation #(
         end
     end
 
-    // Upward, the group sum of a parent sits in the accumulator eight cycles
-    // after its closing child was decided and is written one cycle later.
-    // Downward, a result sits in the accumulator ten cycles after its node
-    // and is written one cycle later.
+    // Upward, the group sum of a parent sits in the result register eight
+    // cycles after its closing child was decided, and its write reaches the
+    // sums port in the same cycle, so a parent decided eight cycles later
+    // reads it from memory. Downward, a result sits in the accumulator ten
+    // cycles after its node and is written one cycle later.
     logic                hazard_stall;
     logic [2:0]          source;
 
@@ -185,8 +192,6 @@ module aggregation #(
                 source = FROM_HIST_1;
             end else if (match[7]) begin
                 source = FROM_HIST_2;
-            end else if (match[8]) begin
-                source = FROM_HIST_3;
             end
         end else if (!head.first) begin
             source = FROM_SIBLING;
@@ -556,11 +561,13 @@ module aggregation #(
         result <= acc_next;
     end
 
-    // Results are written from the result register, one cycle after the loop.
+    // A group sum is written straight from the adder, beside the result
+    // register, to meet the landing limit of the upward pass. Downward
+    // results are written from the result register one cycle after the loop.
     stage_t              last;
     logic                last_valid;
 
-    assign last       = upward ? stage[8] : stage[10];
+    assign last       = stage[10];
     assign last_valid = last.valid & ~last.root;
 
     // ---------------------------------------------------------------------------
@@ -581,7 +588,7 @@ module aggregation #(
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            group_write[b]  = upward & last_valid & last.first & (last.parent[0] == 1'(b));
+            group_write[b]  = upward & loop_valid & loop.first & (loop.parent[0] == 1'(b));
             result_write[b] = ~upward & last_valid & (last.node[0] == 1'(b));
             result_pop[b]   = upward & ~group_write[b] & (result_count[b] != 0);
         end
@@ -623,8 +630,8 @@ module aggregation #(
             write_word[b]  = '0;
             write_value[b] = '0;
             if (group_write[b]) begin
-                write_word[b]  = last.parent[9:1];
-                write_value[b] = result;
+                write_word[b]  = loop.parent[9:1];
+                write_value[b] = acc_next;
             end else if (result_write[b]) begin
                 write_word[b]  = last.node[9:1];
                 write_value[b] = result;
