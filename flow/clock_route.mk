@@ -5,20 +5,20 @@
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
-# Leaves of 16 sinks within 50 um keep the clock-pin slew near 150 ps at the
-# typical corner. The trunk rule is assigned after repair, in clock_tree.tcl,
-# because repair stops on a tree built with the stock rules (ODB-0445).
-# Without -no_insertion_delay the builder splits the clock gates and SRAMs
-# into a tree of their own and delays the register tree by 1.7 ns at ss to
-# meet it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# The builder works below the taps that clock_trunk.tcl places, and adds
+# the tap nets to these arguments. Leaves of 16 sinks within 50 um keep the
+# clock-pin slew near 150 ps at the typical corner. The trunk rule is
+# assigned after repair, in clock_tree.tcl, because repair stops on a tree
+# built with the stock rules (ODB-0445). The builder's wire repair is left
+# off, because it repeats clock wires with data buffers.
+export CTS_ARGS = -sink_clustering_enable \
                   -sink_clustering_size 16 -sink_clustering_max_diameter 50 \
                   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
                   -apply_ndr none -no_insertion_delay
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(REPO_DIR)/constraints/flow.sdc
-export PRE_CTS_TCL            = $(FLOW_DIR)/placement_padding.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
 
 export SETUP_SLACK_MARGIN = 0.10

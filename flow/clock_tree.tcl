@@ -1,39 +1,348 @@
 # ==============================================================================
-# clock_tree.tcl               Timing repair and trunk rule after the tree
+# clock_tree.tcl               Tree balance, timing repair and trunk rule
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Clock gates in the tree
+# Leaf drivers left open
 # ------------------------------------------------------------------------------
-# A gate drives its registers directly up to 24 of them within 120 um, and a
-# level of the tree takes about 0.42 ns at ss. Clock wires are repeated
-# every 600 um.
-set clock_gate_fanout 24
-set clock_gate_span   120
-set clock_level_delay 0.42
-set clock_max_wire    600
-source [file join [file dirname [info script]] clock_balance.tcl]
+# The builder can leave a leaf driver with an open input, as it did with
+# three SRAM clock buffers placed away from their pins. Each such driver goes
+# back to the nearest net of its own tap that feeds other leaf drivers.
+set block [ord::get_db_block]
+
+proc tap_nets {tap_name} {
+  set block [ord::get_db_block]
+  set pending [list [$block findNet $tap_name]]
+  set nets {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] \
+            && ![dict exists $::clock_leaf_tap [$inst getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc feeds_leaves {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::clock_leaf_tap [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set reconnected 0
+dict for {name tap_name} $::clock_leaf_tap {
+  set inst [$block findInst $name]
+  set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+  if {[$input getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e15
+  foreach net [tap_nets $tap_name] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![feeds_leaves $net]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $input connect $best
+    incr reconnected
+  }
+}
+utl::info FLW 974 "$reconnected leaf drivers reconnected to their taps"
 
 # ------------------------------------------------------------------------------
-# Leaf drivers
+# Builder depth below the taps
 # ------------------------------------------------------------------------------
-# Register clock pins are held to 0.18 ns at ss, about 125 ps at typical,
-# which leaves room for the routed wire under the 150 ps limit, and the
-# inputs of tree cells to 0.45 ns against the 0.6 ns limit. Leaves are
-# brought to within 0.1 ns below the mean register arrival, and a late leaf
-# moves to a trunk net at most 200 um away that drives fewer than 8 cells.
-# Wire on such a net is reckoned at 0.5 ps per um. A clock net that still
-# breaks its limit at the largest driver gets a repeater for its loads over
-# 300 um away.
-set clock_leaf_slew      0.18
-set clock_trunk_slew     0.45
-set clock_leaf_window    0.10
-set clock_reparent_reach 200
-set clock_trunk_fanout   8
-set clock_wire_delay     0.0005
-set ::clock_repeat_reach 300
+# The builder puts one level more under a tap whose leaf drivers spread
+# wider. Such a tap loses the builder's top buffer, whose loads move up to
+# the tap net, until every tap has the depth of the shallowest.
+proc tap_depth {tap_name} {
+  set block [ord::get_db_block]
+  set depth 0
+  set net [$block findNet $tap_name]
+  while {![feeds_leaves $net]} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+        break
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+    incr depth
+  }
+  return $depth
+}
+
+set depths {}
+foreach tap_name $::clock_taps {
+  dict set depths $tap_name [tap_depth $tap_name]
+}
+set shallowest [tcl::mathfunc::min {*}[dict values $depths]]
+set collapsed 0
+dict for {tap_name depth} $depths {
+  set tap_net [$block findNet $tap_name]
+  while {$depth > $shallowest} {
+    set loads {}
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set top [[lindex $loads 0] getInst]
+    set below [[$top findITerm X] getNet]
+    foreach iterm [$below getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $tap_net
+      }
+    }
+    [$top findITerm A] disconnect
+    [$top findITerm X] disconnect
+    odb::dbInst_destroy $top
+    odb::dbNet_destroy $below
+    incr depth -1
+    incr collapsed
+  }
+  utl::info FLW 975 "Tap $tap_name: [dict get $depths $tap_name] builder levels, $depth kept"
+}
+utl::info FLW 976 "$collapsed builder buffers removed to bring every tap to $shallowest levels"
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Tap balance
+# ------------------------------------------------------------------------------
+# Taps near the pin arrive up to 1 ns ahead of the far ones at ss. An early
+# tap gets clkbuf_16 stages ahead of its tap buffer, placed with it, toward
+# the mean arrival of the latest tap. The first stage measures the step.
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] clock_leaves.tcl]
+estimate_parasitics -placement
+
+proc tap_arrival {tap_name} {
+  set total 0.0
+  set count 0
+  foreach name [dict keys $::clock_leaf_tap] {
+    if {[dict get $::clock_leaf_tap $name] ne $tap_name} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    set pin [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+    set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 100} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : 0.0}
+}
+
+proc delay_tap {tap_name stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set tap [[[$block findNet $tap_name] getFirstOutput] getInst]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set input [$tap findITerm A]
+    set index 0
+    while {[$block findInst [$tap getName]_delay_$index] ne "NULL"} {
+      incr index
+    }
+    set name [$tap getName]_delay_$index
+    set delay [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm X] connect $net
+    $delay setLocation {*}[$tap getLocation]
+    $delay setPlacementStatus PLACED
+  }
+}
+
+set arrivals {}
+foreach tap_name $::clock_taps {
+  dict set arrivals $tap_name [tap_arrival $tap_name]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set early {}
+dict for {tap_name arrival} $arrivals {
+  if {$latest - $arrival > 0.2} {
+    lappend early $tap_name
+    delay_tap $tap_name 1
+  }
+}
+estimate_parasitics -placement
+set gain 0.0
+foreach tap_name $early {
+  set gain [expr {$gain + [tap_arrival $tap_name] - [dict get $arrivals $tap_name]}]
+}
+set step [expr {[llength $early] ? $gain / [llength $early] : 0.0}]
+set added [llength $early]
+if {$step > 0.05} {
+  foreach tap_name $early {
+    set more [expr {int(round(($latest - [tap_arrival $tap_name]) / $step))}]
+    if {$more > 0} {
+      delay_tap $tap_name $more
+      incr added $more
+    }
+  }
+}
+utl::info FLW 977 [format "%d taps delayed by %d stages of %.3f ns toward %.3f ns at ss" [llength $early] $added $step $latest]
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Far leaf drivers
+# ------------------------------------------------------------------------------
+# A tap cut by count can hold a few leaf drivers far from the rest, whose
+# wire broke the slew limit at ss (0.87 ns over 875 um). Such a driver moves
+# to the nearest net that feeds leaf drivers, of any tap, since all of them
+# are at the same depth once the taps are balanced.
+set clock_leaf_reach 250
+set feeders {}
+foreach tap_name $::clock_taps {
+  foreach net [tap_nets $tap_name] {
+    if {[feeds_leaves $net]} {
+      lappend feeders [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
+    }
+  }
+}
+set moved 0
+dict for {name tap_name} $::clock_leaf_tap {
+  set inst [$block findInst $name]
+  set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+  lassign [$inst getLocation] x y
+  lassign [[[$input getNet] getFirstOutput] getInst] driver
+  lassign [$driver getLocation] dx dy
+  set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+  if {$distance <= [ord::microns_to_dbu $clock_leaf_reach]} {
+    continue
+  }
+  set best ""
+  set best_distance [expr {$distance / 2}]
+  foreach feeder $feeders {
+    lassign $feeder net fx fy
+    set other [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$other < $best_distance} {
+      set best $net
+      set best_distance $other
+    }
+  }
+  if {$best ne ""} {
+    $input disconnect
+    $input connect $best
+    incr moved
+  }
+}
+utl::info FLW 978 "$moved far leaf drivers moved to a nearer net of their depth"
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Early leaves
+# ------------------------------------------------------------------------------
+# Within a tap the builder's wires leave some leaves up to 0.5 ns early at
+# ss. A leaf more than clock_leaf_window ahead of the latest gets clkbuf_4
+# stages ahead of its driver, each driving that one input. The target is
+# fixed first, and one stage on every early leaf gives the step.
+set clock_leaf_window 0.30
+estimate_parasitics -placement
+
+proc leaf_arrival {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]]
+  set total 0.0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 100} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  expr {$count ? $total / $count : ""}
+}
+
+proc delay_leaf {name stages} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  set inst [$block findInst $name]
+  set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set index 0
+    while {[$block findInst ${name}_delay_$index] ne "NULL"} {
+      incr index
+    }
+    set delay [odb::dbInst_create $block $master ${name}_delay_$index]
+    set net [odb::dbNet_create $block ${name}_delay_${index}_net]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm X] connect $net
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+  }
+}
+
+set leaf_arrivals {}
+foreach name [dict keys $::clock_leaf_tap] {
+  set arrival [leaf_arrival $name]
+  if {$arrival ne ""} {
+    dict set leaf_arrivals $name $arrival
+  }
+}
+set target [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrivals]] - $clock_leaf_window}]
+set early {}
+dict for {name arrival} $leaf_arrivals {
+  if {$arrival < $target} {
+    lappend early $name
+    delay_leaf $name 1
+  }
+}
+estimate_parasitics -placement
+set gain 0.0
+foreach name $early {
+  set gain [expr {$gain + [leaf_arrival $name] - [dict get $leaf_arrivals $name]}]
+}
+set step [expr {[llength $early] ? $gain / [llength $early] : 0.0}]
+set added [llength $early]
+if {$step > 0.05} {
+  foreach name $early {
+    set more [expr {int(floor(($target - [leaf_arrival $name]) / $step + 0.5))}]
+    if {$more > 0} {
+      delay_leaf $name $more
+      incr added $more
+    }
+  }
+}
+utl::info FLW 979 [format "%d early leaves delayed by %d stages of %.3f ns toward %.3f ns at ss" [llength $early] $added $step $target]
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -47,49 +356,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Register clock delay
-# ------------------------------------------------------------------------------
-# Scan shift drives both clocks in phase, and the small clk_reg tree arrived
-# 2.7 ns ahead of clk_core at ss, which failed hold and removal on the paths
-# between them. Clock buffers at the clk_reg root delay it to the core tree's
-# mean arrival; buffers of the tree's own kind keep the match at every corner.
-set block        [ord::get_db_block]
-set delay_cell   sky130_fd_sc_hd__clkbuf_8
-set reg_net      [[$block findBTerm clk_reg] getNet]
-set pin_box      [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
-set core_box     [$block getCoreArea]
-set delay_x      [expr {max([ord::dbu_to_microns [$pin_box xMin]], [ord::dbu_to_microns [$core_box xMin]]) + 10.0}]
-set delay_y      [ord::dbu_to_microns [$pin_box yMin]]
-set core_mean    [mean_clock_arrival clk_core slow]
-set gap          [expr {$core_mean - [mean_clock_arrival clk_reg slow]}]
-set stage_delay  0.3
-set delay_stages 0
-utl::info FLW 934 [format "clk_reg mean arrival %.2f ns ahead of clk_core at ss" $gap]
-
-# The first stage measures the delay of one, the rest go in at once
-while {$gap > $stage_delay / 2} {
-  set count [expr {$delay_stages == 0 ? 1 : max(1, round($gap / $stage_delay))}]
-  if {$delay_stages + $count > 16} {
-    utl::error FLW 935 [format "clk_reg still %.2f ns ahead after %d delay stages" $gap $delay_stages]
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $delay_cell -net [$reg_net getName] \
-      -location [list [expr {$delay_x + 4.0 * $delay_stages}] $delay_y] \
-      -buffer_name clk_reg_delay_$delay_stages -net_name clk_reg_delay_net_$delay_stages
-    incr delay_stages
-  }
-  estimate_parasitics -placement
-  set previous $gap
-  set gap [expr {$core_mean - [mean_clock_arrival clk_reg slow]}]
-  set stage_delay [expr {max(0.1, ($previous - $gap) / $count)}]
-}
-utl::info FLW 936 [format "clk_reg delayed by %d stages, %.2f ns from clk_core's mean arrival at ss" $delay_stages $gap]
-detailed_placement
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
 # Setup and hold repair
 # ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] repair_cells.tcl]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

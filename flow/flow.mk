@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/layout.mk flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/tapcell.tcl flow/pdn.tcl
 PLACE_SCRIPTS     = flow/placement_padding.tcl flow/repair_cells.tcl flow/scan_stitch.tcl flow/sram_outputs.tcl
-CTS_SCRIPTS       = flow/clock_route.mk flow/repair_cells.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/placement_padding.tcl \
+CTS_SCRIPTS       = flow/clock_route.mk flow/repair_cells.tcl flow/clock_trunk.tcl flow/clock_tree.tcl flow/placement_padding.tcl \
                     $(sort $(wildcard constraints/*))
 GRT_SCRIPTS       = flow/clock_route.mk flow/repair_cells.tcl flow/antenna.tcl flow/global_route.tcl flow/trunk_rule.tcl flow/route_overflow.tcl
 ROUTE_SCRIPTS     = flow/clock_route.mk flow/detail_route.tcl flow/route_session.tcl flow/antenna_rounds.tcl \
