@@ -60,7 +60,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 set_timing_derate -late -cell_delay -data [expr {1.05 * $aging}]
 
-# The SRAMs have a typical view only, so their arcs carry 10% each way.
+# The slow and fast SRAM views are the kit's typical view scaled by the
+# standard cells' corner ratio, an estimate, so SRAM arcs keep 10% each way.
 set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells

@@ -185,9 +185,13 @@ cycle, because the macro does not characterize that case. Two entries share
 most words, so units compare word addresses rather than entry numbers, and
 every wrapper asserts the rule in simulation.
 
-The macros come with typical-corner timing only. Every timing figure that
-rests on them is an estimate, and the derate applied to them is still open
-(Design review, section 3, case S2).
+The kit gives the macros a typical view only. The flow and sign-off time
+them at ss and ff with views scaled from it, in which every delay,
+transition and constraint table is multiplied by the kit's standard-cell
+delay ratio between that corner and typical (1.722 at ss, 0.675 at ff). The
+SRAM arcs keep a 10% derate each way on top of the scaled views as margin
+(Design review, section 3, case S2). Every timing figure that rests on the
+macros is therefore an estimate from scaled views.
 
 5 Cycle budget
 ==============
@@ -228,7 +232,7 @@ Budget                                  Limit    Model   Bench   Result
 Union-find                              7,500    7,507           missed by 7
 Construction loop                       8,550    8,533           met
 Traversal loop with the next ingest     7,000    6,966           met
-Tile period, slowest workload tile      10,000   8,533   7,438   met
+Tile period, slowest workload tile      10,000   8,533   7,439   met
 Cycles per tile over the workload       10,000           7,277   met
 ======================================  =======  ======  ======  ==============
 
@@ -270,10 +274,52 @@ accumulator before the parent's sum is written. The accumulator is a pair
 addition (section 6.4) with a forwarding select, and it must complete in one
 cycle.
 
-The RTL misses this limit by one cycle. A group sum reaches the forwarding
-register 8 cycles after its node is read from the order list and the
-parent's word of sums 9 cycles after. This point is open (Design review,
-section 3, case S6).
+The order list is read two entries per word into a queue of 8 entries, and
+a node is read when it leaves that queue, in the cycle of its hazard compare
+(cycle 0). The last child of a group to arrive, which is the first child in
+breadth-first order, adds into the accumulator in cycle 7. At the end of
+that cycle the group sum is loaded into the result register, from which the
+next nodes forward it, and into the write data register of `sums` port 0,
+and the macro writes the parent's word at the rising edge that ends cycle 8.
+For that child the limit is met with no margin. At the ports the same interval
+is 7 rising edges, from the macro's read of that child's own pixel (port 1
+of the traversal pixel memory), which leaves at the edge after its
+decision, to the macro's write of the parent's word.
+
+A parent decided 5, 6 or 7 cycles after its last child takes the group sum
+from the result register or its two history registers, and from 8 cycles
+on it reads its own word, which the macro has written by then. A parent
+decided earlier stalls.
+
+Until the RTL changes recorded after the freeze, the group sum was written
+from the result register one cycle later, at the end of cycle 9, which the
+design review recorded as a miss of this limit (Design review, section 3,
+case S6). That finding is the reason for the change after the freeze. The
+write data register now takes the adder output beside the accumulator and
+the result register. Its path is the sibling loop with one AND-OR level
+more, and it costs no cycle. On the bench tiles the slowest workload tile takes 1
+cycle more and the cycles per tile do not change (section 5.1).
+
+The landings below were measured on the short tile of the four-state
+simulation, with 974 groups and 1,023 nodes, before and after the change
+(run record on the RTL changes after the freeze). Earlier children of a
+group reach the parent's word with the last one, after 1 or 2 more cycles
+in the accumulator, so counted for every node the limit is missed by up to
+2 cycles (49 of 1,023 nodes on that tile). Counted from the macro's read of
+the order word, each landing also holds the read-ahead of at least 3 cycles
+and the wait in the queue, and no pipeline of this depth behind a read-ahead
+queue meets 8 cycles in that count. Only the first count is met. The last
+row of the table comes from the workload run of the testbench with its
+upward landing monitor, which counts in that way.
+
+==============================================  ========  ========  ========
+Landing, cycles                                 Limit     Before    After
+==============================================  ========  ========  ========
+Last child of a group, from its decision        8         9         8
+Every child, from its decision, largest         8         11        10
+Every child, from the order word read, range    8         12 to 27  11 to 26
+Same, workload run of the testbench, range      8         12 to 37  11 to 36
+==============================================  ========  ========  ========
 
 5.4 Hazard stalls and worst case
 --------------------------------
@@ -488,6 +534,22 @@ rounding mode and single rounding) the format and its rounding stay as
 sections 6.3 and 6.4 give them, and the accuracy target stays an open point
 of the design.
 
+One rounding per stored value is not taken into the RTL, because it costs
+timing in the sibling loop and still misses the target. The variant keeps
+every product and sum exact until the value is stored. The upward products
+alone are 20 bits (denominator) and 21 bits (numerator) wide before
+rounding, against 12 and 13 stored, and an exact sum of siblings up to 15
+exponent steps apart needs adders of 37 and 38 bits. The accumulate loop
+synthesized alone (sky130hd at ss, 1.60 V and 100 C with the 6% derate and
+no wires) takes 8.15 ns at the stored widths, 10.31 ns with unrounded
+products and 14.02 ns with exact sums, against 12.1 ns after uncertainty.
+The loop of the fifth routed pass keeps 0.57 ns of slack in `aged`, so
+even the unrounded products break it, and a loop spread over two cycles
+would stall every sibling by one cycle (section 5.3). The variant would
+reach a largest error of 0.414 against 0.25 and a largest tile median of
+0.127 against 0.0625, with 11 of the 44 combinations above 0.25 (rounding
+study at 32 buckets, run record on the RTL changes after the freeze).
+
 7 Floorplan
 ===========
 
@@ -654,21 +716,66 @@ every corner. Sign-off also holds register clock pins to 150 ps at the
 typical corner, about 0.23 ns at ss, so the leaf drivers are sized for that
 figure.
 
-The tree is built by the flow's tree builder with leaves of at most 16
-sinks within 50 um and without its insertion-delay balancing, which split
-the clock gates and SRAMs off into a tree of their own. A clock gate then
-drives its registers directly when it has at most 24 of them within 120
-um, so that it stands in for a leaf buffer, and a gate that keeps a subtree
-is moved up the tree by as many levels as its registers arrive late, at
-about 0.42 ns a level at ss. Clock wires are repeated every 600 um. Every
-clock net that drives no register or SRAM clock pin directly, from the root
-down to the level above the leaf drivers, carries a rule of 0.6 um width and
-0.6 um spacing on met3 and met4, and clock nets route on met3 and met4
-only. The rule is assigned again after global routing, which drops it from
-nets it cannot fit. The own clock checks measure skew and insertion delay
-over every flip-flop and SRAM clock pin, clock-net transitions at ss, tt and
-ff, the trunk rule and its layers, and the 6% derate of `aged` on data-path
-cells, and each check has been seen to fail on a bad input.
+Every register and SRAM clock pin of `clk_core` hangs on a leaf driver. A
+leaf holds at most 16 registers within 100 um (half perimeter). A clock
+gate is a leaf driver, so each gate is cloned into one `sdlclkp_4` for each
+leaf of at most 12 of its registers, which keeps its clock pins within 150
+ps at tt, and each copy is placed among its registers. Free registers get
+a `clkbuf_8` for each leaf, and each SRAM clock pin a `clkbuf_8` of its own
+at the pin.
+
+The leaf drivers are cut by count into four branches and each branch into
+eight taps, which gives 32 taps of about 35 leaf drivers each. Every trunk
+buffer is a `clkbuf_16` that drives one wire: four root buffers at the pin,
+one for each branch, and at the middle of each branch's taps one branch
+buffer for each tap. The tree builder works only below the taps, and every
+leaf driver is two builder levels below its tap. A tap where the builder
+made a third level loses the builder's top buffer. The taps near the pin
+then arrive up to 1 ns early, so each early tap gets `clkbuf_16` stages of
+about 0.21 ns ahead of its tap buffer, toward the latest tap. A leaf that
+still arrives more than 0.3 ns ahead of the latest leaf gets `clkbuf_4`
+stages of about 0.20 ns ahead of its leaf driver. A leaf driver more than
+250 um from the builder buffer that drives it moves to the nearest buffer at
+the same depth, of any tap. No wire repair runs on clock nets, because it
+repeats them with data buffers.
+
+The latest path has no balancing stage. Its stages and their delays at ss,
+from placement parasitics on the trial of the clock design, are listed below.
+
+======================  ==============  ======  =============
+Stage                   Cell            Count   Delay at ss
+======================  ==============  ======  =============
+Port to root buffer     (clkbuf_8       1       0.11 ns
+                        driver)
+Root buffer             clkbuf_16       1       0.64 ns
+Branch buffer           clkbuf_16       1       0.77 ns
+Tap buffer              clkbuf_16       1       0.44 ns
+Builder levels          clkbuf_16, 8    2       0.80 ns
+Leaf driver             sdlclkp_4,      1       0.45 ns
+                        clkbuf_8
+Total                                   7       3.21 ns
+======================  ==============  ======  =============
+
+The budget leaves 0.29 ns under the 3.5 ns insertion target at ss, for the
+spread within the builder levels and for the routed wire. The balancing
+stages bring every tap to within about one tap stage (0.21 ns) and every
+leaf to within 0.3 ns of the latest, which leaves about 0.3 ns of the 0.6
+ns skew target for the spread inside a leaf and for the routed wire. The
+trial met both figures at every corner with placement parasitics, with
+0.364 ns of skew and 3.334 ns of insertion at ss. Its late analysis at ss
+reads 3.500 ns of insertion, so the routed tree may miss that target at
+ss. The register clock is left to the builder from its pin, with no delay
+toward `clk_core`, because the crossings are bounded without clock latency
+in every mode. Its three builder levels take 1.43 ns at ss in the trial.
+
+Every clock net that drives no register or SRAM clock pin directly, from the
+root down to the level above the leaf drivers, carries a rule of 0.6 um
+width and 0.6 um spacing on met3 and met4, and clock nets route on met3 and
+met4 only. The rule is assigned again after global routing, which drops it
+from nets it cannot fit. The own clock checks measure skew and insertion
+delay over every flip-flop and SRAM clock pin, clock-net transitions at ss,
+tt and ff, the trunk rule and its layers, and the 6% derate of `aged` on
+data-path cells, and each check has been seen to fail on a bad input.
 
 8.2 Crossings
 -------------
@@ -676,9 +783,15 @@ cells, and each check has been seen to fail on a bad input.
 Every signal between `clk_core` and `clk_reg` passes through a `sync_bit`
 synchronizer or is a bus held stable and qualified by a synchronized signal.
 Each crossing is bounded by `set_max_delay -ignore_clock_latency` of at most
-12.5 ns. The crossings are the register request and response with the held
-read data, the status flags, the commit request and its completion, and the
-loaded table, which is held stable while a commit is pending.
+12.5 ns and has no hold check, in every mode. The two clocks are
+asynchronous in `shift` too. Each chain stays in one clock and every
+register loads its scan input during shift, so no register loads from the
+other domain. A capture pulses `clk_reg` and `clk_core` in separate tester
+cycles, as for any pair of asynchronous domains, because a common pulse
+would load `working_table` from `loaded_table` with no defined hold. The
+crossings are the register request and response with the held read data, the
+status flags, the commit request and its completion, and the loaded table,
+which is held stable while a commit is pending.
 
 8.3 Clock gates and scan
 ------------------------
@@ -716,6 +829,12 @@ Hold, fast       +0.131 ns
 Hold, slow       +0.446 ns
 ===============  ===========  ====================================================
 
+With the ss-scaled SRAM views of section 4, setup in `aged` fails by
+0.182 ns on the fifth pass's clock-tree database, at four endpoints of the
+union-find hop on port 0. A placement of the fifth pass's netlist with the
+scaled views in the flow gives -0.339 ns in `aged`, again on that hop (run
+record on the scaled SRAM views).
+
 9 Resets
 ========
 
@@ -738,6 +857,21 @@ register crossing (`reg_core`). That half runs on `clk_core` but belongs to
 the register reset. In the `shift` mode `test_mode` selects the pin in place
 of s3, and the tester holds the pins inactive, so scanned synchronizer
 stages cannot clear a domain.
+
+A flip-flop with a reset must be known from the first edge after release,
+because any of them can end a scan chain (section 8.3). A register without
+a reset may feed one only through logic that holds the result known while
+that register is unwritten, for example a select that is itself reset. The
+read-ahead queue of the aggregation engine broke this rule. Its head feeds
+the pipeline stages and the decision history on every edge, whether a node
+is decided or not, and before the first pass it had never been written. The four-state simulation
+of the fifth pass's final netlist, where chain 2 ends on such a stage,
+showed `scan_out[2]` unknown from the fifth `clk_core` cycle after the
+release. That failing check is the reason for the change after the freeze,
+and the queue entries now have a reset. In a gate-level simulation of the
+engine after the change, none of its 730 flip-flops with a reset is unknown
+after release, against 316 of 562 before (run record on the RTL changes
+after the freeze).
 
 9.2 Reset of one domain
 -----------------------

@@ -22,7 +22,9 @@ endif
 # ------------------------------------------------------------------------------
 # SRAM views
 # ------------------------------------------------------------------------------
-# Run-time copies from flow/sram_views.py, made by flow.mk before synthesis
+# Run-time copies from flow/sram_views.py, made by flow.mk before synthesis.
+# The kit has a typical view only, so the slow and fast views are scaled from
+# it by the standard cells' corner ratio.
 SRAM_VIEWS ?= $(abspath $(WORK_HOME))/sram_views
 SRAM_KIT    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES  = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -31,14 +33,17 @@ export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/$(name)_TT_1p8V_25C.lib)
 export ADDITIONAL_GDS  = $(foreach name,$(SRAM_NAMES),$(SRAM_KIT)/gds/$(name).gds)
 
+SRAM_SLOW_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/$(name)_SS_1p6V_100C.lib)
+SRAM_FAST_LIBS = $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/$(name)_FF_1p95V_n40C.lib)
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_FAST_LIBS)
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -23,6 +23,9 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY        = 0.60
+# The port buffers are a plain buf_4, which the resizer sizes later. Left
+# to choose, buffer_ports took clkdlybuf4s15_1 delay cells for 104 ports.
+export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_outputs.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl

@@ -186,7 +186,7 @@ proc out_and_back {band} {
     }
   }
   if {$index < 0} {
-    utl::error FLW 923 "No flip-flop of a chain can end it"
+    utl::error FLW 925 "No flip-flop of a chain can end it"
   }
   set last  [lindex $order $index]
   set order [lreplace $order $index $index]
@@ -200,10 +200,58 @@ set chains [list [list clk_reg [out_and_back [dict get $domain_flops clk_reg]]]]
 set core_chains 7
 set core_flops  [lsort -integer -index 2 [dict get $domain_flops clk_core]]
 set core_count  [llength $core_flops]
+set bands {}
 for {set band 0} {$band < $core_chains} {incr band} {
   set first [expr {$band * $core_count / $core_chains}]
   set last  [expr {($band + 1) * $core_count / $core_chains - 1}]
-  lappend chains [list clk_core [out_and_back [lrange $core_flops $first $last]]]
+  lappend bands [lrange $core_flops $first $last]
+}
+
+# A band of data registers without a reset can hold no flip-flop that may
+# end a chain. It then trades its highest flip-flop for the nearest one that
+# may, from a band that keeps another, so every chain keeps its length.
+proc end_candidates {band} {
+  set candidates {}
+  foreach flop $band {
+    if {[can_end_chain [lindex $flop 0]]} {
+      lappend candidates $flop
+    }
+  }
+  return $candidates
+}
+
+for {set band 0} {$band < $core_chains} {incr band} {
+  if {[llength [end_candidates [lindex $bands $band]]]} {
+    continue
+  }
+  set top [lindex [lsort -integer -index 2 [lindex $bands $band]] end]
+  set best {}
+  for {set other 0} {$other < $core_chains} {incr other} {
+    set candidates [end_candidates [lindex $bands $other]]
+    if {$other == $band || [llength $candidates] < 2} {
+      continue
+    }
+    foreach flop $candidates {
+      set distance [expr {abs([lindex $flop 1] - [lindex $top 1]) + abs([lindex $flop 2] - [lindex $top 2])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other $flop]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 923 "No flip-flop can end scan chain [expr {$band + 1}], and no other band can spare one"
+  }
+  lassign $best distance other flop
+  set donor [lindex $bands $other]
+  lset bands $other [lreplace $donor [lsearch -exact $donor $flop] [lsearch -exact $donor $flop] $top]
+  set taker [lindex $bands $band]
+  lset bands $band [lreplace $taker [lsearch -exact $taker $top] [lsearch -exact $taker $top] $flop]
+  utl::info FLW 927 [format "Scan chain %d ends on %s from chain %d, %.0f um from its band" [expr {$band + 1}] \
+    [[lindex $flop 0] getName] [expr {$other + 1}] [ord::dbu_to_microns $distance]]
+}
+
+foreach band $bands {
+  lappend chains [list clk_core [out_and_back $band]]
 }
 
 # ------------------------------------------------------------------------------

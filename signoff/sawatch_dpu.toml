@@ -29,14 +29,26 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ------------------------------------------------------------------------------
 # The kit's models print on every access, so simulation uses equal models
-# without the messages.
+# without the messages. The kit has a typical view only, so the slow and fast
+# views are scaled from it by flow/sram_views.py, which the flow runs before
+# synthesis.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+[macro.lib]
+slow    = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_SS_1p6V_100C.lib"
+typical = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+fast    = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_FF_1p95V_n40C.lib"
+
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+
+[macro.lib]
+slow    = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_8x1024_8_SS_1p6V_100C.lib"
+typical = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
+fast    = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_8x1024_8_FF_1p95V_n40C.lib"
 
 # ------------------------------------------------------------------------------
 # Inserted at layout
