@@ -6,8 +6,10 @@
 # of none, each at a top-edge SRAM pin. The macro's top edge lies 0.8 um into the
 # gcell row above it, so the route estimate blocks every vertical track out
 # of that row over the macro, although the met4 pin leaves upward on its own
-# track. Detailed routing reaches these pins on real tracks. Any other
-# overflow stops the flow here.
+# track and 6.1 um of the row lie above the macro. Detailed routing reaches
+# these pins on real tracks. Where that row's edge has no capacity at all, a
+# second net that runs along the row and leaves it upward is the same
+# estimate, so it passes too. Any other overflow stops the flow here.
 set block  [ord::get_db_block]
 set reach  [ord::microns_to_dbu 7.0]
 set report $::global_route_congestion_report
@@ -36,7 +38,7 @@ foreach {match comment x1 y1 x2 y2} [regexp -all -inline \
       set at_macro 1
     }
   }
-  if {$at_macro && [regexp {overflow:1$} $comment]} {
+  if {$at_macro && ([regexp {overflow:1$} $comment] || [regexp {^capacity:0 } $comment])} {
     incr pin_edges
   } else {
     lappend other "($x1, $y1) $comment"
