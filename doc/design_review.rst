@@ -148,10 +148,186 @@ to S5 below, and simulation of the RTL found S6. S2 and S6 are still open.
 |      | or the core is in reset, the port hangs and  |          | COMMIT[0] and STATUS[3].                 |                                    |
 |      | not even STATUS can be read.                 |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| S6   | A node's group sum reaches its parent's word | Medium   | None yet. The point stays open with 9    | Simulation of the aggregation      |
-|      | of `sums_0` or `sums_1` 9 cycles after the   |          | cycles as its best figure.               | engine, run, 9 cycles to the       |
-|      | node is read from the order list, one cycle  |          |                                          | memory write and 8 to the          |
-|      | over the 8 of the Specification, section     |          |                                          | forwarding register. Open          |
-|      | 5.3. It reaches the forwarding register      |          |                                          |                                    |
-|      | after 8 cycles.                              |          |                                          |                                    |
+| S6   | A node's group sum reaches its parent's word | Medium   | The group sum is written from the adder  | Landing monitor of the testbench   |
+|      | of `sums_0` or `sums_1` 9 cycles after the   |          | (Specification, section 5.3), 8 cycles   | (`make landing`), run: 0 of 12     |
+|      | node is read from the order list, one cycle  |          | after the last child of a group leaves   | runs pass, every node 11 to 46     |
+|      | over the 8 of the Specification, section     |          | the order queue. Counted for every       | cycles from the order word read.   |
+|      | 5.3. It reaches the forwarding register      |          | child, up to 10 cycles, and from the     | Open                               |
+|      | after 8 cycles.                              |          | read of the order word, 11 to 46. Open,  |                                    |
+|      |                                              |          | since the requirement counts from that   |                                    |
+|      |                                              |          | read.                                    |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+
+4 Review of the clock, SRAM view, scan and landing changes
+==========================================================
+
+The revised plan changed the clock tree and its stage budget, the SRAM
+views at ss and ff, the relation of the two clocks in shift with the
+capture rule, and the up-pass landing with the reset of the order queue.
+This review read only the requirements and the specification of this
+revision, worked each case through them by hand, and ran nothing. The table
+below gives each failing case, its severity, the recommendation and the
+check of the specification that covers it. Every case stays open until the
+specification takes the recommendation or gives the reason for none.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| No.  | Failing case                                 | Severity | Recommendation                           | Covered by                         |
++======+==============================================+==========+==========================================+====================================+
+| T1   | The stage budget of 3.21 ns at ss leaves     | High     | State that insertion and skew are judged | The own clock checks, insertion    |
+|      | 0.29 ns only without OCV. The targets are    |          | in the late and early analysis with OCV, | and skew over every flip-flop and  |
+|      | judged at ss with OCV, and with the 5% late  |          | and budget the latest path against 3.33  | SRAM clock pin at ss, provided     |
+|      | derate the same path reads 3.37 ns, which    |          | ns (3.5 ns / 1.05) with a stated         | they read the analysis with OCV.   |
+|      | leaves 0.13 ns for the spread in the builder |          | allowance for routed wire. Take one      | The specification does not say     |
+|      | levels and the routed wire. The trial reads  |          | stage of about 0.4 ns off the latest     | which analysis they read.          |
+|      | 3.334 ns, 3.500 ns in the late analysis, so  |          | path, for example the tap buffer of the  |                                    |
+|      | any routed wire misses the target. Skew is   |          | far taps with their branch buffer        |                                    |
+|      | budgeted the same way. The four root buffers |          | driving the builder's top buffer, and    |                                    |
+|      | part at the pin, so two leaves share only    |          | pad the near taps further instead.       |                                    |
+|      | the port net, and 5% of the 3.10 ns of       |          |                                          |                                    |
+|      | separate path is 0.16 ns with a late derate  |          |                                          |                                    |
+|      | alone and 0.31 ns with an early one as well, |          |                                          |                                    |
+|      | against the 0.3 ns left for the spread in a  |          |                                          |                                    |
+|      | leaf and the wire.                           |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T2   | A clock gate's registers behind a cloned     | Medium   | A gate whose registers one clone cannot  | The own clock checks at ss catch   |
+|      | `sdlclkp_4`, free registers behind           |          | drive within 150 ps at tt is cut into    | the result as a skew and insertion |
+|      | `clkbuf_8` leaves and each SRAM clock pin    |          | more clones rather than given a level.   | miss. No check names a sink with   |
+|      | behind its own `clkbuf_8` all sit six cells  |          | No builder or repair step buffers the    | an extra level, so the cause is    |
+|      | below the pin, so they differ only in the    |          | output net of a leaf driver. Nested      | not covered.                       |
+|      | leaf stage and its load. The 0.3 ns leaf     |          | gates are merged into one `sdlclkp_4`    |                                    |
+|      | rule bounds that spread at ss, and as cell   |          | with the AND of both enables inside the  |                                    |
+|      | delay it scales to about 0.17 ns at tt and   |          | `clock_gate` wrapper. The clock scripts  |                                    |
+|      | 0.12 ns at ff. Port registers are ordinary   |          | list each sink whose path differs from   |                                    |
+|      | leaves and hold with them. The case fails    |          | the budget's six cells and balancing     |                                    |
+|      | when a gate's subtree needs another level,   |          | stages and fail on it, and the check is  |                                    |
+|      | because the builder buffers the net below a  |          | seen to fail once on a tree with one     |                                    |
+|      | clone, a gate drives a second gate, or a tap |          | buffer added below a clone.              |                                    |
+|      | needs a fourth builder level. Those          |          |                                          |                                    |
+|      | registers are then about 0.40 ns later at    |          |                                          |                                    |
+|      | ss, the latest path becomes 3.61 ns (3.79 ns |          |                                          |                                    |
+|      | with OCV) against 3.5 ns, and every other    |          |                                          |                                    |
+|      | leaf is more than 0.3 ns ahead and would     |          |                                          |                                    |
+|      | need two `clkbuf_4` stages. At ff the extra  |          |                                          |                                    |
+|      | level is about 0.16 ns and passes, so only   |          |                                          |                                    |
+|      | ss shows it. The plan has no rule for this   |          |                                          |                                    |
+|      | case.                                        |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T3   | The ff view multiplies every constraint      | Medium   | Scale delays and transitions only. Keep  | Not covered. Sign-off's hold       |
+|      | table by 0.675, so a hold constraint at the  |          | each setup and hold constraint at the    | timing at ff uses the view as it   |
+|      | macro inputs is smaller at ff than at        |          | larger of its scaled and typical values, | is given, and no check compares a  |
+|      | typical, and with a 10% early derate it is   |          | add the 10% to it at both corners, and   | scaled view with the typical one.  |
+|      | 0.61 of the typical value. A hold constraint |          | state the direction of the margin for    |                                    |
+|      | is a difference of internal delays and need  |          | delays and for constraints separately.   |                                    |
+|      | not shrink with the cells, so this is the    |          |                                          |                                    |
+|      | optimistic direction for the hold checks at  |          |                                          |                                    |
+|      | the address, data and control pins at ff.    |          |                                          |                                    |
+|      | The plan does not say whether the 10% margin |          |                                          |                                    |
+|      | raises or lowers a setup or hold constraint. |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T4   | The plan does not say whether the 5% OCV and | Medium   | State the derates on the macro arcs for  | Sign-off's timing in `aged` at ss  |
+|      | the 6% derate of `aged` apply to the macro   |          | each corner and mode. The requirement    | on the routed database with the    |
+|      | arcs on top of the ss scale and the 10%      |          | puts the aging derate on data-path cell  | scaled views measures the hop. The |
+|      | margin. Together they take a read arc to     |          | delays, and a macro's read arc is one,   | own clock checks confirm the 6%    |
+|      | 1.722 x 1.10 x 1.05 x 1.06, about 2.11 times |          | so `aged` carries it. Report the hop as  | derate on data-path cells, and the |
+|      | typical, against 1.99 without the aging      |          | a miss with its figure until it closes,  | specification does not say whether |
+|      | derate. The union-find hop starts at the raw |          | and keep case S2 open.                   | a macro arc is among them.         |
+|      | `parents` read data and already fails setup  |          |                                          |                                    |
+|      | in `aged` by 0.182 ns on the fifth pass's    |          |                                          |                                    |
+|      | clock tree database, past the point where    |          |                                          |                                    |
+|      | the 5% allowance of the Specification,       |          |                                          |                                    |
+|      | section 5.2, applies, so its figure depends  |          |                                          |                                    |
+|      | on this choice.                              |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T5   | In a scan pattern that captures with both    | High     | Write the capture procedure into the     | Not covered. The scan shift        |
+|      | clocks, shift loads `loaded_table`,          |          | specification and the integration notes. | simulation only shifts, with       |
+|      | `working_table` and the copy enable, which   |          | At most one clock pulses in a tester     | `scan_en` high throughout, and no  |
+|      | may be loaded active, and `scan_en` falls.   |          | cycle, the order is fixed and given to   | mode times a capture.              |
+|      | If `clk_reg` and `clk_core` pulse in one     |          | the pattern generator, the two capture   |                                    |
+|      | tester cycle, `loaded_table` changes about   |          | edges are at least 16 ns apart at the    |                                    |
+|      | 1.4 ns after its edge at ss while            |          | pins (12.5 ns of crossing and 3.5 ns of  |                                    |
+|      | `working_table` samples about 3.2 ns after   |          | core insertion), `scan_en` stays low and |                                    |
+|      | the `clk_core` edge, with no hold check, so  |          | `test_mode` high over both, and both     |                                    |
+|      | the capture is a race. Separate tester       |          | reset pins are held inactive as in       |                                    |
+|      | cycles avoid it only if the pattern          |          | shift. Add a capture to the scan shift   |                                    |
+|      | generator and the tester keep them, and the  |          | simulation with delays from the routed   |                                    |
+|      | plan gives neither the order nor the         |          | database, seen to differ on a pattern    |                                    |
+|      | spacing. Sign-off's timing in the shift mode |          | that pulses both clocks together with    |                                    |
+|      | proves each chain hop, setup and hold at ss  |          | the copy enable active. Drop the         |                                    |
+|      | and ff with the routed tree, and nothing of  |          | `scan_en` case from the shift mode, so   |                                    |
+|      | capture, because `scan_en` is a constant     |          | that the hold of the capture paths and   |                                    |
+|      | there. The `func` mode times the capture     |          | the `scan_en` tree are timed as well.    |                                    |
+|      | paths at 12.5 ns but with `test_mode` at 0,  |          |                                          |                                    |
+|      | so the reset pins through the `test_mode`    |          |                                          |                                    |
+|      | select and the `scan_en` tree itself are     |          |                                          |                                    |
+|      | timed in no mode.                            |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T6   | With the two clocks asynchronous in shift, a | Medium   | The chain tracing of the scan shift      | Not covered. The scan shift        |
+|      | chain hop from a `clk_reg` register to a     |          | simulation checks that both flip-flops   | simulation traces each chain from  |
+|      | `clk_core` register, or back, is timed by    |          | of each hop are on one clock and fails   | `scan_in[i]` to `scan_out[i]` but  |
+|      | nothing, because a crossing has no hold      |          | otherwise. It is seen to fail once on a  | checks no clock per hop, and       |
+|      | check in any mode. Such a hop appears if the |          | netlist with one hop moved across the    | sign-off's timing in the shift     |
+|      | stitching puts a flip-flop on the wrong      |          | domains.                                 | mode drops the hop with the        |
+|      | chain, for example one behind a gate of the  |          |                                          | asynchronous clocks.               |
+|      | other domain. The two trees differ by about  |          |                                          |                                    |
+|      | 1.8 ns at ss (1.43 ns against 3.21 ns), so   |          |                                          |                                    |
+|      | the hop races with no lockup latch, and a    |          |                                          |                                    |
+|      | shift simulation without back-annotated      |          |                                          |                                    |
+|      | delays that pulses both clocks together      |          |                                          |                                    |
+|      | still passes.                                |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T7   | The requirement asks that a node's upward    | High     | Get the customer's reading of which      | The testbench's upward landing     |
+|      | result land in its parent's sum within 8     |          | event the 8 cycles count from, and of    | monitor in the workload run, which |
+|      | cycles of reading that node from the order   |          | whether the sibling accumulator counts   | measures 11 to 36 cycles against   |
+|      | list. After the change only the last child   |          | as the parent's sum, since every child   | 8. The specification does not say  |
+|      | of a group meets it, counted from its hazard |          | is in it 7 cycles after its compare.     | that the run fails on it, and a    |
+|      | compare and with no margin. From the same    |          | Until then report the landing as a miss  | monitor that reports a miss in a   |
+|      | point the earlier children land 1 or 2       |          | with its figures (36 cycles from the     | passing run is not a check.        |
+|      | cycles later (10 cycles, 49 of 1,023 nodes   |          | `order` read, 10 from the compare) and   |                                    |
+|      | of the short tile). From the read of the     |          | keep case S6 open, rather than calling   |                                    |
+|      | `order` word, the plain reading of the       |          | the limit met.                           |                                    |
+|      | requirement, every node misses, at 11 to 36  |          |                                          |                                    |
+|      | cycles in the workload run.                  |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T8   | A parent decided exactly 8 cycles after its  | Medium   | State the cycle in which a node reads    | The SRAM wrappers' same-word       |
+|      | last child reads its own word of `sums_0` or |          | its own sum. If it is the decision       | assertion and the comparison with  |
+|      | `sums_1`, which the macro writes at the edge |          | cycle, forward from the write data       | the model, in every bench run,     |
+|      | that ends cycle 8. A node's pixel is read at |          | register at 8 cycles or stall that       | catch it once a run reaches a gap  |
+|      | the edge after its decision. If its own sum  |          | parent for one. The testbench counts the | of exactly 8 cycles. No run is     |
+|      | is read at that edge too, the read meets the |          | parents decided exactly 8 cycles after   | known to reach it, so the boundary |
+|      | port-0 write on one word in one cycle, which |          | their last child, so that a run shows    | is not covered.                    |
+|      | the Specification, section 4, forbids, and   |          | the boundary was reached.                |                                    |
+|      | the parent takes the old word. The plan      |          |                                          |                                    |
+|      | gives no read cycle for the own sum, and the |          |                                          |                                    |
+|      | write moved one cycle earlier in this        |          |                                          |                                    |
+|      | change, so the forwarding window of 5 to 7   |          |                                          |                                    |
+|      | cycles may now be one cycle short.           |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T9   | The order queue got a reset because a        | Medium   | State how the readers of `working_table` | The four-state simulation on the   |
+|      | register without one fed registers with a    |          | stay known before the first commit, for  | final netlist. The specification   |
+|      | reset on every edge. `working_table` is      |          | example a lookup register loaded only    | reports it only for the fifth      |
+|      | another register without a reset, 256        |          | for a decided node. Run the four-state   | pass's netlist, before the change, |
+|      | flip-flops unknown from power-up to the      |          | simulation on the final netlist with no  | and it covers the chain ends of    |
+|      | first commit, and the aggregation engine     |          | commit and report each flip-flop with a  | that netlist only.                 |
+|      | reads S(v) and K(v) from it. If that lookup  |          | reset that is unknown after release, not |                                    |
+|      | loads a register with a reset on every edge, |          | only the control and scan outputs,       |                                    |
+|      | as the queue head did, the register is       |          | because any of them can end a chain      |                                    |
+|      | unknown after release, can end a chain, and  |          | after the next stitching.                |                                    |
+|      | leaves its `scan_out` unknown. The 0 of 730  |          |                                          |                                    |
+|      | was measured on the engine alone, and the    |          |                                          |                                    |
+|      | table belongs to `reg_core`, so it shows     |          |                                          |                                    |
+|      | this case only if that simulation drove the  |          |                                          |                                    |
+|      | table inputs unknown, which the              |          |                                          |                                    |
+|      | specification does not say.                  |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| T10  | The write data register of `sums` port 0 now | Low      | Report the slack of the new path in      | Sign-off's timing in `aged` at ss  |
+|      | takes the adder output, so its path is the   |          | `aged` at ss from a run on the changed   | on the routed database of the      |
+|      | sibling loop with one AND-OR level more and  |          | netlist. Place the write data register   | changed netlist, not yet reported  |
+|      | one more load on the adder. The only figure  |          | beside the adder, so that the wire to    | in the specification.              |
+|      | for that loop is 0.57 ns of slack in `aged`  |          | `sums_0` and `sums_1` takes the          |                                    |
+|      | on the fifth routed pass, before the change, |          | following cycle, as the landing of cycle |                                    |
+|      | and the specification gives none for the new |          | 8 allows.                                |                                    |
+|      | path. The register also feeds the port-0     |          |                                          |                                    |
+|      | data pins of both `sums` macros, and if it   |          |                                          |                                    |
+|      | is placed toward them the wire falls into    |          |                                          |                                    |
+|      | the loop's cycle.                            |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+

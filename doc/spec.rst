@@ -174,7 +174,7 @@ below.
 
 A macro registers its address and controls on the rising edge and presents
 read data after the following falling edge, about 3 ns after it in the
-macro's model. The data goes unknown 1 ns after the next rising edge, so the
+macro's simulation model and 0.51 ns after it in the typical Liberty view. The data goes unknown 1 ns after the next rising edge, so the
 wrapper captures every read in a flip-flop with no logic in front of it.
 Data read in cycle t is available in cycle t + 2 and held until the next
 capture. The one exception is the union-find hop of section 5.2, which uses
@@ -251,18 +251,19 @@ The union-find budget rests on two finds in flight, one on each port of
 `parents`, and on one hop per cycle. A hop uses the raw read data of one
 entry to address the next read of the same memory. The root bit in each
 entry reduces the logic between the late read data and the next address to a
-half-word select and an address select, and the engine is placed at the
-port faces of `parents`. Finds do not compress paths, because port 1 cannot
+half-word select and an address select. The placer pulls the engine
+toward `parents`, because a fence at the port faces of the macro made the
+hop slower on two trials (run record on the SRAM views). Finds do not compress paths, because port 1 cannot
 write and a write on port 0 to a word that port 1 reads in the same cycle is
 not allowed. Union by rank bounds the rank at 10 and a find at 11 reads.
 
-The hop is the worst path of the placed design (section 8.4). Its slack in
-the `aged` mode at ss lies within 5% of the period (0.625 ns), the margin
-allowed before the clock tree and routing. The read data leaves `parents`
-0.51 ns after the falling edge in the typical SRAM view with a 10% derate,
-and about 5.6 ns of wire buffers and select logic follow before the address
-pin. These figures are estimates, for the reasons given in sections 4 and
-8.4.
+The hop on port 0 is the worst path of the placed design (section 8.4).
+The read data leaves `parents` 0.82 ns after the falling edge in the view
+scaled to ss with the 10% derate, and the select logic and its wire
+buffers follow before the address pin. The hop on port 1 kept 1.08 ns of
+slack on the fifth pass's clock-tree database with the scaled views, where
+port 0 missed by 0.18 ns (run record on the SRAM views). These figures are estimates, for the
+reasons given in sections 4 and 8.4.
 
 5.3 Upward pass and sibling loop
 --------------------------------
@@ -282,14 +283,15 @@ that cycle the group sum is loaded into the result register, from which the
 next nodes forward it, and into the write data register of `sums` port 0,
 and the macro writes the parent's word at the rising edge that ends cycle 8.
 For that child the limit is met with no margin. At the ports the same interval
-is 7 rising edges, from the macro's read of that child's own pixel (port 1
+is 8 clock periods, from the macro's read of that child's own pixel (port 1
 of the traversal pixel memory), which leaves at the edge after its
 decision, to the macro's write of the parent's word.
 
 A parent decided 5, 6 or 7 cycles after its last child takes the group sum
 from the result register or its two history registers, and from 8 cycles
-on it reads its own word, which the macro has written by then. A parent
-decided earlier stalls.
+on it reads its own word from the macro. A parent decided earlier stalls.
+Every wrapper asserts in simulation that no word is read on port 1 in the
+cycle it is written on port 0 (section 4), and no bench run has failed it.
 
 Until the RTL changes recorded after the freeze, the group sum was written
 from the result register one cycle later, at the end of cycle 9, which the
@@ -713,8 +715,8 @@ tree follows the same trunk rule. SRAM clock pins are balanced with the
 flip-flops. The targets are 0.6 ns of skew over flip-flops and SRAM clock
 pins, 3.5 ns of insertion delay and 0.6 ns transitions on clock nets at
 every corner. Sign-off also holds register clock pins to 150 ps at the
-typical corner, about 0.23 ns at ss, so the leaf drivers are sized for that
-figure.
+typical corner, about 0.26 ns at ss by the corner ratio of section 4, so
+the leaf drivers are sized for that figure.
 
 Every register and SRAM clock pin of `clk_core` hangs on a leaf driver. A
 leaf holds at most 16 registers within 100 um (half perimeter). A clock
@@ -731,7 +733,8 @@ one for each branch, and at the middle of each branch's taps one branch
 buffer for each tap. The tree builder works only below the taps, and every
 leaf driver is two builder levels below its tap. A tap where the builder
 made a third level loses the builder's top buffer. The taps near the pin
-then arrive up to 1 ns early, so each early tap gets `clkbuf_16` stages of
+have a shorter trunk and arrive up to 1 ns early, so each early tap gets
+`clkbuf_16` stages of
 about 0.21 ns ahead of its tap buffer, toward the latest tap. A leaf that
 still arrives more than 0.3 ns ahead of the latest leaf gets `clkbuf_4`
 stages of about 0.20 ns ahead of its leaf driver. A leaf driver more than
@@ -745,19 +748,23 @@ from placement parasitics on the trial of the clock design, are listed below.
 ======================  ==============  ======  =============
 Stage                   Cell            Count   Delay at ss
 ======================  ==============  ======  =============
-Port to root buffer     (clkbuf_8       1       0.11 ns
-                        driver)
+Port to root buffer     (driving cell   0       0.11 ns
+                        of the SDC)
 Root buffer             clkbuf_16       1       0.64 ns
 Branch buffer           clkbuf_16       1       0.77 ns
 Tap buffer              clkbuf_16       1       0.44 ns
 Builder levels          clkbuf_16, 8    2       0.80 ns
 Leaf driver             sdlclkp_4,      1       0.45 ns
                         clkbuf_8
-Total                                   7       3.21 ns
+Total                                   6       3.21 ns
 ======================  ==============  ======  =============
 
 The budget leaves 0.29 ns under the 3.5 ns insertion target at ss, for the
-spread within the builder levels and for the routed wire. The balancing
+spread within the builder levels and for the routed wire. These delays
+carry no OCV, and the 5% late derate adds about 0.16 ns to the latest
+path, which leaves 0.13 ns. The own clock check reads skew and insertion
+midway between the early and the late analysis, where the OCV derates
+cancel, and prints the late analysis beside them. The balancing
 stages bring every tap to within about one tap stage (0.21 ns) and every
 leaf to within 0.3 ns of the latest, which leaves about 0.3 ns of the 0.6
 ns skew target for the spread inside a leaf and for the routed wire. The
@@ -782,8 +789,9 @@ data-path cells, and each check has been seen to fail on a bad input.
 
 Every signal between `clk_core` and `clk_reg` passes through a `sync_bit`
 synchronizer or is a bus held stable and qualified by a synchronized signal.
-Each crossing is bounded by `set_max_delay -ignore_clock_latency` of at most
-12.5 ns and has no hold check, in every mode. The two clocks are
+Each crossing is bounded by `set_max_delay -ignore_clock_latency` of one
+core period of the mode (12.5 ns in `func` and `aged`, 50 ns in `shift`)
+and has no hold check, in every mode. The two clocks are
 asynchronous in `shift` too. Each chain stays in one clock and every
 register loads its scan input during shift, so no register loads from the
 other domain. A capture pulses `clk_reg` and `clk_core` in separate tester
@@ -797,7 +805,7 @@ which is held stable while a commit is pending.
 ------------------------
 
 Clock gates are the kit's `sdlclkp` behind the `clock_gate` wrapper, with
-the test enable tied to `test_mode` or `scan_en`. Scan uses eight chains,
+the test enable tied to `test_mode`. Scan uses eight chains,
 one of them for the `clk_reg` domain, so no chain crosses clocks and no
 lockup latch is needed. Chains are stitched at layout, so `scan_out` is
 tied to 0 in the RTL. After global placement every flip-flop, already
