@@ -201,8 +201,10 @@ proc ::eco_round {} {
   }
 }
 
-# Figures that got worse from one figures file to the other. Slacks are
-# compared to the picosecond and violation counts exactly.
+# Misses that grew from one figures file to the other: a negative slack
+# that fell by more than a picosecond, a slack that fell below zero, or a
+# larger violation count. A positive slack may shrink, because repairing
+# slew and capacitance costs setup slack on the repaired nets.
 proc ::eco_worse {before_file after_file} {
   set figures {}
   foreach file [list $before_file $after_file] {
@@ -217,8 +219,12 @@ proc ::eco_worse {before_file after_file} {
       lappend worse "$name missing"
       continue
     }
-    set change [expr {[dict get $after $name] - $value}]
-    if {[string match *_violations $name] ? $change > 0 : $change < -0.001} {
+    if {[string match *_violations $name]} {
+      set change [expr {[dict get $after $name] - $value}]
+    } else {
+      set change [expr {min(0.0, $value) - min(0.0, [dict get $after $name]) - 0.001}]
+    }
+    if {$change > 0} {
       lappend worse [format "%s %s to %s" $name $value [dict get $after $name]]
     }
   }
