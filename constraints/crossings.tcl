@@ -22,14 +22,12 @@ if {![llength $core_to_reg] || ![llength $reg_to_core]} {
 
 # The clocks are asynchronous in every mode. Every path between them ends on
 # a synchronizer or on a bus held stable by a synchronized qualifier, so its
-# delay is bounded to one core period and its hold check is void. In shift
-# no register loads from the other domain, since each chain stays in one
-# clock and scan enable selects the scan input, and a capture pulses the two
-# clocks in separate tester cycles. The period is read from the clock because
-# the flow sources this file again where the mode's variables are not set.
-set core_period_bound [get_property [get_clocks clk_core] period]
-set_max_delay $core_period_bound -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_reg
-set_max_delay $core_period_bound -ignore_clock_latency -from [get_clocks clk_reg] -to $reg_to_core
+# delay is bounded to one functional core period and its hold check is void.
+# In shift no register loads from the other domain, since each chain stays
+# in one clock and scan enable selects the scan input, and a capture pulses
+# the two clocks in separate tester cycles.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_reg
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_reg] -to $reg_to_core
 
 # No hold check into the register side
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_reg
