@@ -789,17 +789,18 @@ data-path cells, and each check has been seen to fail on a bad input.
 
 Every signal between `clk_core` and `clk_reg` passes through a `sync_bit`
 synchronizer or is a bus held stable and qualified by a synchronized signal.
-Each crossing is bounded by `set_max_delay -ignore_clock_latency` of one
-core period of the mode (12.5 ns in `func` and `aged`, 50 ns in `shift`)
-and has no hold check, in every mode. The two clocks are
-asynchronous in `shift` too. Each chain stays in one clock and every
-register loads its scan input during shift, so no register loads from the
-other domain. A capture pulses `clk_reg` and `clk_core` in separate tester
-cycles, as for any pair of asynchronous domains, because a common pulse
-would load `working_table` from `loaded_table` with no defined hold. The
-crossings are the register request and response with the held read data, the
-status flags, the commit request and its completion, and the loaded table,
-which is held stable while a commit is pending.
+Each crossing is bounded by `set_max_delay -ignore_clock_latency` of 12.5
+ns, one functional core period, and has no hold check, in every mode. In
+`shift` the tester holds both resets inactive, so no reset edge is timed
+there. The two clocks are asynchronous in `shift` too. Each chain stays in
+one clock and every register loads its scan input during shift, so no
+register loads from the other domain. A capture pulses `clk_reg` and
+`clk_core` in separate tester cycles, as for any pair of asynchronous
+domains, because a common pulse would load `working_table` from
+`loaded_table` with no defined hold. The crossings are the register request
+and response with the held read data, the status flags, the commit request
+and its completion, and the loaded table, which is held stable while a
+commit is pending.
 
 8.3 Clock gates and scan
 ------------------------
