@@ -20,8 +20,9 @@ similarities along the tree path between the two pixels, and with the filled
 flag set. The similarity of each bucket comes from a table that software
 loads.
 
-The block is one flat level, `sawatch_dpu`, planned at about 36,000 standard
-cells, with ten SRAM macros in the sky130hd kit. It is closed on the
+The block is one flat level, `sawatch_dpu`, of 47,690 standard cells after
+synthesis at 32 buckets, against the 36,000 of the plan, with ten SRAM
+macros in the sky130hd kit. It is closed on the
 long-life industrial grade, at ss, 1.60 V and 100 C with a 6% aging derate.
 The main figures are listed below.
 
@@ -34,7 +35,7 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  46,708 at the first synthesis
+Standard cells                  47,690 after synthesis (sixth pass)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -48,6 +49,28 @@ first synthesis (sky130hd, the flow's synthesis, before placement) gave
 histograms and prefix sums then have 32 entries each, and both copies of
 the similarity table 32 entries of 8 bits. The cost is accuracy, which is
 worse at 32 buckets than at 64 (section 6.7).
+
+The plan's 36,000 cells were too few for the units it lists. The design
+needs the cells below at 32 buckets, counted on the hierarchical netlist of
+the sixth pass's synthesis (`make handoff-figures`), with the SRAM wrappers
+and their port multiplexers under "memories". The aggregation engine holds
+two fifths of them, in its pair arithmetic for both passes.
+
+==============================  ==========
+Unit                            Cells
+==============================  ==========
+Aggregation engine              18,628
+Ingest and prefix sums          7,005
+Edge sort                       6,359
+Tree sequencer                  4,174
+Output stage and divider        3,434
+Union-find                      2,499
+Register port, `clk_reg` half   2,112
+Register port, `clk_core` half  980
+Memories (wrappers, muxes)      1,974
+Tile control, resets, top       525
+Total                           47,690
+==============================  ==========
 
 2 Tile algorithm
 ================
