@@ -70,12 +70,6 @@ reason = "the SRAM views limit these pins to a 0.04 ns transition, which no cell
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["rst_reg_n"]
-modes  = ["shift"]
-reason = "in shift, test_mode selects the raw reset pins in the reset wrappers and the tester holds them inactive, so no reset edge crosses"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_core.access_ack", "u_reg_core.commit_ack", "u_reg_core.long_seen", "u_reg_core.short_seen",
           "u_reg_core.core_running", "u_reg_port.access_req", "u_reg_port.commit_req",
