@@ -120,12 +120,12 @@ to S5 below, and simulation of the RTL found S6. S2 and S6 are still open.
 |      | zero denominator or a quotient formed from a |          |                                          |                                    |
 |      | few units.                                   |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| S2   | The typical-only SRAM timing is derated by   | High     | Open. The macro tables are scaled by the | `make sram-corners` on the clock   |
-|      | 10%, which does not stand for the slow       |          | kit's ss/tt cell ratio (1.72) in a       | tree database: the port-0 hop went |
-|      | corner. The union-find hop starts at the     |          | run-time view. No RTL change yet: a      | from +0.23 ns (typical plus 10%)   |
-|      | `parents` read data, so its slack at ss with |          | register on the read data would add a    | to -0.17 ns in aged at ss, 6 of 9  |
-|      | aging can be smaller than estimated.         |          | cycle to every hop of the union-find     | endpoints failing, with placement  |
-|      |                                              |          | budget.                                  | parasitics. Open                   |
+| S2   | The typical-only SRAM timing is derated by   | High     | Views scaled to ss and ff by the kit's   | Sign-off timing with the scaled    |
+|      | 10%, which does not stand for the slow       |          | cell ratio (1.72, 0.68) in the flow and  | views, sixth pass: the port-0 hop  |
+|      | corner. The union-find hop starts at the     |          | sign-off, with the 10% derate kept on    | misses by 0.156 ns in aged at ss,  |
+|      | `parents` read data, so its slack at ss with |          | top (Specification, section 4). A fence  | one of the 5 failing endpoints.    |
+|      | aging can be smaller than estimated.         |          | at the port faces of `parents` was tried | Open                               |
+|      |                                              |          | twice and made the hop slower.           |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | S3   | The breadth-first queue in `order` is        | High     | Every unit compares word addresses on    | Wrapper assertion, active in every |
 |      | written at its tail and read at its head,    |          | its two-port memories and delays the     | bench run, never fired. Chain tree |

@@ -163,8 +163,39 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 22 (pin gcells at SRAM top edges); router 0 violations
      - 3599.5 x 2399.0
      - fifth pass from a clean checkout: routing, LVS, DRC, antennas clean; misses in shift hold and removal, electrical, one port register, mutants (pending list of c631007)
+   * - full-9
+     - 714934e
+     - 32
+     - clock tree
+     - +0.140 (aged, own check)
+     -
+     - +0.14 (flow SDC)
+     -
+     - 3599.5 x 2399.0
+     - sixth pass: designed tree, skew 0.377 and insertion 3.304 ns at ss with placement parasitics; scaled SRAM views close the hop after repair
+   * - full-9
+     - fb456ac
+     - 32
+     - global route
+     - -1.59 (flow SDC)
+     - -1.72
+     - +0.13
+     - 33 (SRAM top-edge rows)
+     - 3599.5 x 2399.0
+     - first global route stopped on two-net edges at a top-edge row (check widened); detoured nets of weak cells around the hub
+   * - full-9
+     - 8428c5d
+     - 32
+     - routed, sign-off
+     - -1.395 (aged, sign-off)
+     - -2.09
+     - +0.069; met in every mode
+     - router 0 violations
+     - 3599.5 x 2399.0
+     - SIGNOFF OPEN; ECO round stopped unconverged, pre-ECO route stands; shift hold, removal and port skew closed; setup, electrical, clock-pin slew, mutants open
 
 The records of the runs are in the files beside this one: the clock-tree
-trials, the first to fourth full passes (the fourth record also holds the
-fifth), the verification closure, and the earlier placement, format,
-synthesis and mutation records.
+trials and the clock design, the SRAM views, the RTL changes after the
+freeze, the sixth pass, the first to fourth full passes (the fourth record
+also holds the fifth), the verification closure, and the earlier placement,
+format, synthesis and mutation records.
