@@ -6,15 +6,18 @@ Sawatch-DPU Integration Datasheet
 =======
 
 Sawatch-DPU is delivered as a hard block, `sawatch_dpu`, on an L-shaped
-outline in sky130hd. It holds about 47,000 standard cells after synthesis
-and ten SRAM macros, routes its signals on met1 to met4, and takes its supply from
-met5 straps that end on its edges. The matcher's tile buffers sit in the
-notch of the L. The function and the ports are given in the Specification
-and in the Interface Specification.
+outline in sky130hd. It holds 47,690 standard cells after the synthesis
+of the sixth pass (8428c5d) and ten SRAM macros, routes its signals on met1
+to met4, and takes its supply from met5 straps that end on its edges. The
+matcher's tile buffers sit in the notch of the L. The function and the
+ports are given in the Specification and in the Interface Specification.
 
-`make views` writes the views below into `build/views`. The figures of
-this datasheet come from the fifth pass (8e36904), unless a table says
-otherwise, and will be replaced by those of the release run.
+`make views` writes the views below into `build/views`. They are made
+from the routed database of the sixth pass (8428c5d), and the figures of
+this datasheet come from that database unless a table says otherwise. The
+ECO round of that pass did not converge in detailed route and was stopped,
+so the database is the one from before that round, and its setup and
+electrical misses stand (section 9).
 
 =========================  ==========================  =================================================
 View                       File                        Made by
@@ -68,7 +71,7 @@ edge of the L, 1.0 um deep, 0.14 um wide on met2 and 0.30 um wide on met3.
 The position is the centre of the pin, and the budget is the external delay
 of section 4 in `func` and `aged`, in which `scan_en` and `test_mode` are
 held static. The table is written by `scripts/handoff_figures.py` from the
-final database of the fifth pass (8e36904).
+final database of the sixth pass (8428c5d).
 
 ===========  ===================  =========  =====  ===============================  ===========
 Edge         Pin                  Direction  Layer  Position (um)                    Budget (ns)
@@ -102,7 +105,7 @@ on met2 and 4.08 um on met3. Each input pin carries the gate area of its
 port buffer and each output the diffusion area of its driver, so the
 parent's antenna repair sees the block's side of every net.
 
-The abstract was compared once with the GDS of the fifth pass (8e36904) by
+The abstract was compared with the GDS of the sixth pass (8428c5d) by
 `scripts/lef_gds_compare.py`. The bounding box and the boundary layer
 agree, no li1 or metal shape lies in the notch, and every one of the 151
 signal pins and 177 supply pin shapes has the same rectangle in the GDS,
@@ -120,13 +123,13 @@ targets are listed below.
 ==========  =========  ===========  ==========================  ==============================
 Clock       Function   Scan shift   Entry                       Insertion delay, ss / tt / ff
 ==========  =========  ===========  ==========================  ==============================
-`clk_core`  80 MHz     20 MHz       notch wall, inner corner    4.369 / 2.518 / 1.737 ns
-`clk_reg`   25 MHz     20 MHz       west edge                   3.908 / 2.174 / 1.470 ns
+`clk_core`  80 MHz     20 MHz       notch wall, inner corner    3.300 / 1.870 / 1.288 ns
+`clk_reg`   25 MHz     20 MHz       west edge                   1.261 / 0.734 / 0.510 ns
 ==========  =========  ===========  ==========================  ==============================
 
 The insertion delay is that of the latest register or SRAM clock pin, from
-the own clock checks of the fifth pass (8e36904). At ss it is above the
-3.5 ns target on both clocks (section 9). The parent must time the block
+the own clock checks of the sixth pass (8428c5d). Both clocks are within
+the 3.5 ns target at every corner. The parent must time the block
 with propagated clocks, because the models carry the insertion delay in
 their clock tree arcs (section 5).
 
@@ -173,12 +176,13 @@ transfer are given in the Interface Specification, sections 5 and 6.
 
 The parent must meet the external delays below with the drivers and loads
 given. They are the constraints of the `func` and `aged` modes, which hold
-`scan_en` and `test_mode` at 0, and in `shift` every port has 10 ns on a
-50 ns period. Each external delay is
-counted from the clock edge as it reaches the block's registers, at the
-mean arrival of their clock pins, which in the fifth pass (8e36904) lies
-3.755 ns (`clk_core`) and 3.917 ns (`clk_reg`) after the clock pin at ss
-and 1.428 ns and 1.451 ns after it at ff.
+`scan_en` and `test_mode` at 0. In `shift` every port has 10 ns on a
+50 ns period, and both resets are held inactive by case analysis. Each
+external delay is counted from the clock edge as it reaches the block's
+registers, at the
+mean arrival of their clock pins, which in the sign-off run of the sixth
+pass (8428c5d) lies 2.975 ns (`clk_core`) and 1.272 ns (`clk_reg`) after
+the clock pin at ss and 1.129 ns and 0.490 ns after it at ff.
 
 ===============================  =======  =========  ===========  ===========
 Ports                            Period   External   Driver       Load
@@ -193,7 +197,7 @@ chain 0
 ===============================  =======  =========  ===========  ===========
 
 The block's use of each budget is given below, from the routed design of
-the fifth pass (8e36904) extracted at ss with the kit's maximum rules. The
+the sixth pass (8428c5d) extracted at ss with the kit's maximum rules. The
 internal share is the period less the external delay and the setup
 uncertainty, and the use is that share less the worst setup slack at ss.
 The last column is the worst hold slack at ff. The table is written by
@@ -202,15 +206,15 @@ The last column is the worst hold slack at ff. The table is written by
 =================  =============  =============  =====================  =====================  ===================
 Ports              External (ns)  Internal (ns)  Used, func ss (slack)  Used, aged ss (slack)  Hold slack, func ff
 =================  =============  =============  =====================  =====================  ===================
-``in_*`` inputs    4.40           7.70           6.48 (+1.222)          6.76 (+0.938)          +0.216
-``in_*`` outputs   4.40           7.70           2.40 (+5.301)          2.54 (+5.156)          +0.537
-``out_*`` inputs   6.25           5.85           4.82 (+1.026)          5.05 (+0.803)          +0.303
-``out_*`` outputs  6.25           5.85           1.72 (+4.127)          1.82 (+4.028)          +0.320
-``reg_*`` inputs   18.00          20.80          9.94 (+10.864)         10.46 (+10.336)        +0.134
-``reg_*`` outputs  18.00          20.80          1.46 (+19.338)         1.55 (+19.250)         +0.312
+``in_*`` inputs    4.40           7.70           7.17 (+0.533)          7.46 (+0.238)          +0.237
+``in_*`` outputs   4.40           7.70           1.82 (+5.883)          1.95 (+5.753)          +0.533
+``out_*`` inputs   6.25           5.85           4.96 (+0.894)          5.15 (+0.699)          +0.266
+``out_*`` outputs  6.25           5.85           1.00 (+4.851)          1.10 (+4.754)          +0.200
+``reg_*`` inputs   18.00          20.80          8.33 (+12.473)         8.77 (+12.027)         +0.145
+``reg_*`` outputs  18.00          20.80          1.19 (+19.607)         1.27 (+19.533)         +0.246
 =================  =============  =============  =====================  =====================  ===================
 
-The matcher inputs are the tightest budget, with 0.94 ns left at end of
+The matcher inputs are the tightest budget, with 0.24 ns left at end of
 life. A parent that balances its own registers to the block's clock pin
 rather than to the block's registers moves every budget by the insertion
 delay above.
@@ -246,7 +250,8 @@ The parent must observe three rules:
 
 - Time the block with propagated clocks. The models' clock tree arcs stand
   for the block's insertion delay, and with an ideal clock OpenSTA leaves
-  the insertion delay out of every arc (by 1.2 to 4.2 ns).
+  it out of every arc. In the sixth pass (8428c5d) these arcs are 0.39 to
+  3.38 ns.
 - Keep the parent's OCV derates off the model cell (for example
   `set_timing_derate -cell_delay 1.0` on its library cell), since its arcs
   already hold the block's derates.
@@ -258,24 +263,24 @@ The parent must observe three rules:
 
 `scripts/model_compare.py` times each model in OpenSTA, in a wrapper with
 the mode's periods and loads, and compares every port arc with the routed
-design under the mode's derates. The largest differences on the fifth pass
-(8e36904) are given below, for the delivered models and for the output of
+design under the mode's derates. The largest differences on the sixth pass
+(8428c5d) are given below, for the delivered models and for the output of
 `write_timing_model` alone.
 
 =====  ===========================  ================  ==========================
 Model  Arcs                         Delivered model   `write_timing_model` alone
 =====  ===========================  ================  ==========================
-ss     input setup                  0.01 ps           -1146 ps (`reg_addr[3]`)
-ss     input hold                   0.01 ps           -348 ps (`scan_in[4]`)
-ss     output, latest arrival       0.01 ps           -390 ps (`scan_out[5]`)
-ff     input setup                  0.01 ps           -205 ps (`reg_addr[3]`)
-ff     input hold                   0.00 ps           -127 ps (`scan_in[4]`)
-ff     output, earliest arrival     0.01 ps           +188 ps (`out_data[4]`)
+ss     input setup                  -0.01 ps          -858 ps (`reg_addr[0]`)
+ss     input hold                   -0.01 ps          -230 ps (`in_valid`)
+ss     output, latest arrival       +0.01 ps          -376 ps (`scan_out[1]`)
+ff     input setup                  -0.01 ps          -146 ps (`in_valid`)
+ff     input hold                   0.00 ps           -83 ps (`scan_in[3]`)
+ff     output, earliest arrival     +0.01 ps          +133 ps (`scan_out[1]`)
 =====  ===========================  ================  ==========================
 
 A negative difference is a margin or an arrival that the model gives too
-small. Without the derates the ss model would hide up to 1.15 ns of setup
-on the register port, and the ff model would place outputs up to 0.19 ns
+small. Without the derates the ss model would hide up to 0.86 ns of setup
+on the register port, and the ff model would place outputs up to 0.13 ns
 later than they arrive, which hides hold at the parent.
 
 6 Scan
@@ -283,24 +288,26 @@ later than they arrive, which hides hold at the parent.
 
 The block has full scan with eight chains, stitched at layout. Each chain
 stays in one clock, so no chain has a lockup latch. The chains are listed
-below, from the final netlist of the fifth pass (8e36904).
+below, from the final netlist of the sixth pass (8428c5d).
 
 =======  ==========  ============  ============  =============
 Chain    Clock       Flip-flops    Input         Output
 =======  ==========  ============  ============  =============
 0        `clk_reg`   320           `scan_in[0]`  `scan_out[0]`
-1 to 7   `clk_core`  977 or 978    `scan_in[n]`  `scan_out[n]`
+1 to 7   `clk_core`  974 each      `scan_in[n]`  `scan_out[n]`
 =======  ==========  ============  ============  =============
 
 In shift, `scan_en` and `test_mode` are held at 1 and both clocks run at up
 to 20 MHz. `test_mode` forces every clock gate open and routes each reset
 pin past its synchronizer, so the tester must hold `rst_core_n` and
-`rst_reg_n` inactive throughout. In functional operation both pins are held
-at 0. The two clocks are asynchronous in shift as in function, and every
-crossing keeps its 12.5 ns bound and has no hold check. A capture must
+`rst_reg_n` inactive throughout. The `shift` constraints hold both resets
+inactive by case analysis, so no reset edge is timed in that mode. In
+functional operation `scan_en` and `test_mode` are held at 0. The two
+clocks are asynchronous in shift as in function, and in every mode each
+crossing is bounded at 12.5 ns and has no hold check. A capture must
 therefore pulse `clk_reg` and `clk_core` in separate tester cycles, because
 a common pulse would load `working_table` from `loaded_table` with no
-defined hold.
+defined hold (Specification, section 8.2).
 
 7 Power
 =======
@@ -333,14 +340,14 @@ supply shape lies in the notch.
 
 The block's own static drop was judged at ss with 6 mW in every SRAM and
 an ideal source at each of the 140 strap ends. The sign-off run of the
-fifth pass (8e36904) gave the figures below, at 141.0 mW in all, of which
+sixth pass (8428c5d) gave the figures below, at 138.3 mW in all, of which
 101.6 mW are in the SRAMs.
 
 ======  ======================  ======  ===================================
 Rail    Block drop              Limit   Left to the parent up to the ends
 ======  ======================  ======  ===================================
-`VDD`   0.60% (9.54 mV)         3%      2.40% (38.5 mV)
-`VSS`   0.48% (7.75 mV)         3%      2.52% (40.3 mV)
+`VDD`   0.59% (9.41 mV)         3%      2.41% (38.6 mV)
+`VSS`   0.48% (7.64 mV)         3%      2.52% (40.4 mV)
 ======  ======================  ======  ===================================
 
 The drops of the two levels add, so the parent's grid must hold the drop
@@ -350,36 +357,49 @@ last column, judged at the same conditions.
 8 SRAM timing
 =============
 
-The kit gives the SRAM macros a typical view only. From the release run
-on, the flow and sign-off time them at ss and ff with views scaled from the
+The kit gives the SRAM macros a typical view only. The flow and sign-off of
+the sixth pass (8428c5d) time them at ss and ff with views scaled from the
 typical one by the kit's standard-cell delay ratio between that corner and
 typical (1.722 at ss, 0.675 at ff), and the SRAM arcs keep a 10% derate
-each way on top. Every figure of this datasheet from the fifth pass
-(8e36904) rests instead on the typical view at every corner with the same
-10% derate. All figures that include SRAM arcs are therefore estimates,
-including the worst setup path of the block, which starts at an SRAM read
-port.
+each way on top. All figures of this datasheet that include SRAM arcs are
+therefore estimates. The worst setup paths at tt and ff start at an SRAM
+read port (`u_parents` port 0), while the worst path at ss runs between
+registers of the ingest unit.
 
 9 Open items
 ============
 
-The block is not signed off. The items below were open after the fifth
-pass (8e36904). The release run will state which of them remain.
+The block is not signed off. The sign-off run of the sixth pass (8428c5d)
+ends OPEN on slack, electrical, clocks and mutants. The items below, those
+of the sign-off run and of the own checks, are still open after that pass.
 
 ==================================  ==========================================  ==========================================
-Item                                Fifth pass (8e36904)                        Effect at integration
+Item                                Sixth pass (8428c5d)                        Effect at integration
 ==================================  ==========================================  ==========================================
-Hold and removal in `shift`         -0.297 ns hold and -0.099 ns removal at ss  scan shift; judged again in the release
-                                    on the register crossing                    run with asynchronous clocks (section 6)
-Slew and capacitance                up to 4.50 ns on 55 SRAM input pins at ss,  internal; no port is affected
-                                    up to 203 fF on 16 ECO buffers
-Port register skew                  0.777 ns at ss on one `clk_core` port       internal
-                                    register, against 0.5 ns
-Clock skew and insertion            `clk_core` skew 1.136 ns and insertion      the parent's clock balancing sees the
-                                    4.369 ns at ss, against 0.6 and 3.5 ns      insertion delay of section 3.1
-Clock trunk layers                  1,638 runs of `clk_core` trunk nets off     internal
-                                    met3 and met4
-Four-state check of the netlist     `scan_out[2]` unknown after reset; the      `scan_out[2]` must not be used before a
-                                    RTL has since reset the cause               chain is flushed
+Setup at ss                         -1.395 ns in `aged` and -0.722 ns in        the block does not reach 80 MHz at ss;
+                                    `func`, 5 and 1 endpoints, worst within     no port budget is affected
+                                    `u_ingest`
+Slew and capacitance                over 1.0 ns on 460 pins at ss, worst        internal; no port is affected
+                                    4.38 ns, and over the limit on 11 pins,
+                                    worst 131 fF on a `u_weights_1` read pin
+Clock pin slew at tt                233 ps on 4 of 7,138 clock pins, against    internal
+                                    150 ps
+Clock skew                          `clk_core` 0.743 ns at ss, against 0.6 ns   internal
+Clock trunk layers                  2,802 runs off met3 and met4 on             internal
+                                    `clk_core` and 42 on `clk_reg`
+Clock trunk rule                    the two clock port stubs keep the default   internal
+                                    rule
+Up-pass landing                     0 of 12 bench runs pass; nodes land in      none at the ports; the sign-off
+                                    their parent's sum 11 to 46 cycles after    testbench passes
+                                    the order word is read, against 8
+Accuracy                            largest error of a filled pixel 0.671,      filled pixels are less accurate than
+                                    against 0.25, and largest tile median       the Specification gives (section 6.7)
+                                    0.242, against 0.0625, at 32 buckets
 Mutation score                      25 of 30, against 26                        none
 ==================================  ==========================================  ==========================================
+
+The items of the fifth pass on hold and removal in `shift`, port register
+skew, clock insertion delay and the four-state check of the netlist are
+closed in the sixth pass. The ECO round meant to repair the setup and
+electrical misses did not converge in detailed route and was stopped, so
+they stand on the database of the views.
