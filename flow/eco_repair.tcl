@@ -20,11 +20,15 @@
 # design, rebuffering stopped with RSZ-0074 (no route to the pins) on a
 # trial. eco.tcl then extracts and times the result again (FLW 980 and 981
 # in the logs 5_2_eco_before.log and 5_2_eco_after.log), and a round that
-# makes any figure worse is undone (FLW 992).
+# makes any figure worse, or whose detailed route leaves a violation, is
+# undone (FLW 992).
 
 # Margins over the sign-off limits of zero slack
 set ::eco_setup_margin 0.05
 set ::eco_hold_margin  0.05
+
+# Iterations of the round's detailed route
+set ::eco_route_iterations 15
 
 # Extraction and figures of a database in RESULTS_DIR, in a child openroad;
 # returns the number of figures that miss, or -1 if the child stopped
@@ -176,8 +180,21 @@ proc ::eco_round {} {
   # ----------------------------------------------------------------------------
   # Detailed route, antennas and figures after
   # ----------------------------------------------------------------------------
-  if {[catch {detailed_route {*}$::route_args} message]} {
-    ::route_session_stop "ECO detailed route stopped: $message"
+  # The round's detailed route gets eco_route_iterations iterations. In the
+  # sixth pass it started from 11,907 violations, all in one crowded region,
+  # and had 1,115 left after 10 iterations of 4 minutes. A round that leaves
+  # any violation, or no report to count them in, is undone.
+  set eco_drc  $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+  set eco_args $::route_args
+  lset eco_args [expr {[lsearch -exact $eco_args -output_drc] + 1}] $eco_drc
+  lappend eco_args -droute_end_iter $::eco_route_iterations
+  file delete -force $eco_drc
+  if {[catch {detailed_route {*}$eco_args} message]} {
+    ::eco_undo "ECO detailed route stopped: $message"
+  }
+  set violations [::eco_drc_count $eco_drc]
+  if {$violations != 0} {
+    ::eco_undo "ECO detailed route left [expr {$violations < 0 ? {an unreadable count of} : $violations}] violations after at most $::eco_route_iterations iterations"
   }
   write_db $::route_db
   ::antenna_rounds "ECO"
@@ -192,13 +209,30 @@ proc ::eco_round {} {
     set worse [::eco_worse $results/5_2_eco_before.figures $results/5_2_eco_after.figures]
   }
   if {[llength $worse]} {
-    file copy -force $results/5_2_eco_before.odb $::route_db
-    utl::warn FLW 992 "ECO round undone ([join $worse {, }]); the routed design from before it stands as 5_2_route.odb"
-    exit 0
+    ::eco_undo [join $worse {, }]
   }
   if {$misses != 0} {
     utl::warn FLW 987 "ECO: $misses figures still miss after the round; sign-off judges the result"
   }
+}
+
+# Puts the routed design from before the round back, and ends the session
+proc ::eco_undo {reason} {
+  file copy -force $::env(RESULTS_DIR)/5_2_eco_before.odb $::route_db
+  utl::warn FLW 992 "ECO round undone ($reason); the routed design from before it stands as 5_2_route.odb"
+  exit 0
+}
+
+# Violations in a detailed-route report: the router writes it at the end,
+# empty when none is left. Returns -1 when there is no report.
+proc ::eco_drc_count {report} {
+  if {![file exists $report]} {
+    return -1
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
 }
 
 # Misses that grew from one figures file to the other: a negative slack

@@ -48,4 +48,4 @@ foreach {match comment x1 y1 x2 y2} [regexp -all -inline \
 if {[llength $other]} {
   utl::error FLW 960 "Global route overflow away from the SRAM top edges: [join $other {; }]"
 }
-utl::info FLW 961 "Global route overflow: $pin_edges edges one net over at SRAM top edges, none elsewhere"
+utl::info FLW 961 "Global route overflow: $pin_edges edges at SRAM top edges, one net over or of no capacity, none elsewhere"
