@@ -7,9 +7,10 @@ FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/sawatch_dpu/base
 FLOW_VIEWS   = $(FLOW_WORK)/sram_views
 FLOW_CONFIG  = flow/config.mk
 
-# Each stage runs in the OpenROAD flow, pinned to eight threads
+# Each stage runs in the OpenROAD flow, pinned to fourteen threads (of the
+# build machine's fifteen cores, so that a full pass fits a working session)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8
+         DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=14
 
 FLOORPLAN_SCRIPTS = flow/layout.mk flow/outline.tcl flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/tapcell.tcl flow/pdn.tcl
