@@ -101,9 +101,13 @@ west         ``scan_out[7:0]``    output     met3   y 1123.02 to 1151.58, x 0.50
 ===========  ===================  =========  =====  ===============================  ===========
 
 Bus bits are placed in order, the lowest bit first, at a pitch of 4.60 um
-on met2 and 4.08 um on met3. Each input pin carries the gate area of its
-port buffer and each output the diffusion area of its driver, so the
-parent's antenna repair sees the block's side of every net.
+on met2 and 4.08 um on met3. Each input pin that reaches a gate carries the
+gate area of its port buffer, and each output driven by a cell with a
+diffusion area in its LEF carries that area, so the parent's antenna repair
+sees the block's side of those nets. 28 pins carry neither: the 24 unread
+inputs ``reg_wdata[31:8]``, behind which no gate lies, and the constant
+outputs ``out_data[14:11]``, driven by the low output of tie cells, whose
+LEF gives no diffusion area. The parent treats them as unprotected.
 
 The abstract was compared with the GDS of the sixth pass (8428c5d) by
 `scripts/lef_gds_compare.py`. The bounding box and the boundary layer

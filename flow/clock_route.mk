@@ -20,8 +20,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(REPO_DIR)/constraints/flow.sdc
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
-# Density of the incremental global placement after the gates are cloned
-export CLOCK_SPREAD_DENSITY   = $(PLACE_DENSITY)
 
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.15

@@ -163,50 +163,6 @@ foreach inst [$::clock_block getInsts] {
 }
 utl::info FLW 993 "$gates clock gates cloned into [expr {$gates + $clones}] leaf gates"
 
-# ------------------------------------------------------------------------------
-# Room for the leaf gates
-# ------------------------------------------------------------------------------
-# The copies land among their registers. Where a block gates its registers
-# by entry, as the line buffer of ingest does (28 gates of 29 registers, each
-# gate's registers spread over about 250 by 150 um), the copies, their delay
-# stages and the hold buffers after them took that region from 61% to 95% of
-# its area in the sixth pass, and the router then took the region's data
-# nets hundreds of um round it. An incremental global placement at the
-# placement density spreads the region before the leaves and the trunk are
-# planned. The SRAM capture registers and pin buffers of sram_outputs.tcl,
-# and whatever takes raw read data, stay where they are.
-proc reads_macro {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-set held {}
-foreach inst [$::clock_block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  if {[string match sram_in_* [$inst getName]] || [string match sram_out_* [$inst getName]]
-      || [reads_macro $inst]} {
-    $inst setPlacementStatus FIRM
-    lappend held $inst
-  }
-}
-utl::info FLW 994 "Incremental global placement for the leaf gates, [llength $held] cells at the SRAM pins held"
-global_placement -incremental -routability_driven -density $::env(CLOCK_SPREAD_DENSITY)
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
 # Free registers get a clkbuf_8 for each leaf, and every SRAM clock pin one
 # of its own at the pin.
 set leaf_master [$::clock_db findMaster sky130_fd_sc_hd__clkbuf_8]

@@ -27,8 +27,10 @@
 set ::eco_setup_margin 0.05
 set ::eco_hold_margin  0.05
 
-# Iterations of the round's detailed route
-set ::eco_route_iterations 15
+# Iterations of the round's detailed route. The antenna rounds, which
+# reroute a few hundred nets as a round does, converged in 6 iterations in
+# the sixth pass; its ECO round had 2,384 violations left after 8.
+set ::eco_route_iterations 8
 
 # Extraction and figures of a database in RESULTS_DIR, in a child openroad;
 # returns the number of figures that miss, or -1 if the child stopped
@@ -182,7 +184,7 @@ proc ::eco_round {} {
   # ----------------------------------------------------------------------------
   # The round's detailed route gets eco_route_iterations iterations. In the
   # sixth pass it started from 11,907 violations, all in one crowded region,
-  # and had 1,115 left after 10 iterations of 4 minutes. A round that leaves
+  # and had 1,115 left after 12 iterations of about 4 minutes. A round that leaves
   # any violation, or no report to count them in, is undone.
   set eco_drc  $::env(REPORTS_DIR)/5_2_eco_drc.rpt
   set eco_args $::route_args
