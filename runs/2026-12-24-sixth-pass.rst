@@ -121,12 +121,16 @@ Iteration  Violations
 4          2,980
 6          2,491
 8          2,224
-10         1,115
+10         1,480
+11         1,115
 =========  ==========
+
+(Iterations are counted from 0, as the router numbers them; an earlier
+version of this table gave 1,115 for iteration 10.)
 
 The fifth pass's round, on 185 cells, had ended with its antenna round 16
 minutes after it began. At this rate this one would have ended after the time left for the pass, so it was
-stopped at 09:24, after its tenth iteration, and the routed design from
+stopped at 09:24, after iteration 11, and the routed design from
 before the round (``5_2_eco_before.odb``) was taken as ``5_2_route.odb``,
 which is what the flow does when it undoes a round. Fill, the final report
 and the GDS then ran as ORFS steps from that database. Why the repair of

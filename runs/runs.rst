@@ -193,9 +193,30 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - router 0 violations
      - 3599.5 x 2399.0
      - SIGNOFF OPEN; ECO round stopped unconverged, pre-ECO route stands; shift hold, removal and port skew closed; setup, electrical, clock-pin slew, mutants open
+   * - full-10 trial
+     - eeecddc
+     - 32
+     - global route
+     - -1.335 (flow SDC)
+     - -2.7
+     - +0.146 (flow SDC)
+     - 2 edges away from SRAM top edges (FLW-0960), stopped
+     - 3599.5 x 2399.0
+     - incremental placement after gate cloning left the hub at 0.91 to 1.02 of its area after the tree; taken out (2bea158); seventh-pass record
+   * - full-10
+     - 2bea158
+     - 32
+     - detailed route
+     -
+     -
+     -
+     - 31 (SRAM top-edge rows); router 1,172 violations after five iterations
+     - 3599.5 x 2399.0
+     - release run of ``make signoff``, same counts as the sixth pass through global route and five route iterations; stopped, could not end within the session
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
-freeze, the sixth pass, the first to fourth full passes (the fourth record
+freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
+release run), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.

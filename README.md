@@ -26,6 +26,13 @@ views scaled to ss and ff, bounded the clock crossings in shift as in the
 functional modes, and kept delay cells and x1 buffers out of setup repair
 (runs/2026-12-24-sixth-pass.rst). Its ECO round did not converge in detailed
 route and was stopped, so the routed design from before the round stands.
+All of that round's routing violations lay in the line buffer of `u_ingest`,
+which the clock tree's gate copies, delay stages and hold buffers fill to
+95% of its area; the setup and slew misses lie on nets the router took round
+that region (runs/2026-12-24-seventh-pass.rst). The round's route is now
+bounded to 8 iterations and undone on any violation left. Three trials to
+make room there (spreading after the gates are cloned, placement padding,
+a partial blockage) are recorded; none is in the flow.
 Its sign-off run (commit 8428c5d, in the pass's clone) gave SIGNOFF OPEN:
 every check that fails is on the pending list. Routing, LVS, DRC,
 parasitics, antennas, IR drop, the RTL match, gate-level simulation, hold in
@@ -130,6 +137,9 @@ Release 1.0 is not made. It needs one `make signoff` from a clean checkout
 of the release commit, and the sixth pass was advanced by `git pull` while
 it ran and had its ECO round stopped (runs/2026-12-24-sixth-pass.rst). A
 clean run of 545ac2b was started and stopped in detailed route, because it
-could not end within the session. The hand-off views of `make views`,
+could not end within the session. A second clean run, of 2bea158 with `make
+signoff JOBS=14`, repeated the sixth pass through global route and five
+detailed-route iterations and was stopped for the same reason
+(runs/2026-12-24-seventh-pass.rst). The hand-off views of `make views`,
 their checks and the documents for integration (Integration datasheet,
 Results) carry the sixth pass's figures, and the block is not signed off.
