@@ -182,3 +182,30 @@ the line buffer's region: the chains, stitched by location after global
 placement, step between leaves whose delay stages differ by 0.2 ns. A
 restitch after the tree that orders each chain so that no shift step goes
 to a later clock would take most of them, and 2,252 um2 of the region.
+
+6 Trial: scan order by clock net
+================================
+
+A fourth trial, from the same placement inputs as the release run (commit
+ced411b with ``flow/scan_stitch.tcl`` changed in a scratch clone, ``make
+cts`` on 14 threads), kept the flops of one clock net together within each
+column of the scan snake, the groups in the order of their mean height, so
+that fewer shift steps cross between leaves. It is not in the flow.
+
+=====================================  ===================  ==========
+Clock tree database                    Release run          Trial
+=====================================  ===================  ==========
+Hold buffers                           577                  545
+of which on scan inputs (SCD)          526                  485
+in the line buffer's region            225                  189
+Region's cell area after the tree      95%                  92%
+Scan wire, chains 1 to 7 (mm)          142.7                151.9
+=====================================  ===================  ==========
+
+The order took 37 hold buffers out of the region, but the region stayed
+above 90% and the scan wire grew by 9 mm, most of it in chain 5 (13.2 to
+20.8 mm). Leaf delay stages fell from 734 to 480, since the placement
+differed; why the placement changed that much was not traced. A scan order
+fitted to the tree's delays after it is built remains the step with the
+larger promise; it was not tried.
+

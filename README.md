@@ -30,9 +30,10 @@ All of that round's routing violations lay in the line buffer of `u_ingest`,
 which the clock tree's gate copies, delay stages and hold buffers fill to
 95% of its area; the setup and slew misses lie on nets the router took round
 that region (runs/2026-12-24-seventh-pass.rst). The round's route is now
-bounded to 8 iterations and undone on any violation left. Three trials to
+bounded to 8 iterations and undone on any violation left. Four trials to
 make room there (spreading after the gates are cloned, placement padding,
-a partial blockage) are recorded; none is in the flow.
+a partial blockage, a scan order by clock net) are recorded; none is in
+the flow.
 Its sign-off run (commit 8428c5d, in the pass's clone) gave SIGNOFF OPEN:
 every check that fails is on the pending list. Routing, LVS, DRC,
 parasitics, antennas, IR drop, the RTL match, gate-level simulation, hold in
