@@ -22,7 +22,12 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-export PLACE_DENSITY        = 0.60
+# The standard cells take 14% of the free core area. At a target density of
+# 0.60 the placer packed the line buffer of u_ingest to 61%, and the clock
+# tree's gate copies, delay stages and hold buffers then filled it to 95%
+# and more, where the router detoured the nets of its logic. At 0.38 the
+# same tree leaves no 50 um bin above 0.78 (runs of 2026-12-24, eighth pass).
+export PLACE_DENSITY        = 0.38
 # The port buffers are a plain buf_4, which the resizer sizes later. Left
 # to choose, buffer_ports took clkdlybuf4s15_1 delay cells for 104 ports.
 export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_4
