@@ -31,6 +31,11 @@ views-compare: views
 # ------------------------------------------------------------------------------
 # Figures of the integration and results documents
 # ------------------------------------------------------------------------------
-handoff-figures: views clock-checks
+# The clock checks' figures are tabulated whether or not they meet their
+# limits, which own-checks and the pending list judge. A check that stops
+# before writing its figures leaves the tables unwritten, and this fails.
+handoff-figures: views
+	rm -f $(CLOCK_WORK)/func_*.log
+	-$(MAKE) --no-print-directory clock-checks
 	python3 scripts/handoff_figures.py $(FLOW_RESULTS) $(VIEWS) $(CLOCK_WORK) $(FIGURES) \
 	  --run "$(FIGURES_RUN)" --sram-views $(FLOW_VIEWS)

@@ -96,6 +96,11 @@ def clock_checks(work):
             match = re.match(r"(PASS|FAIL)\s+trunk layers (clk_\w+)\s+.*?(\d+) runs elsewhere", line)
             if match:
                 runs[match.group(2)] = int(match.group(3))
+    missing = [f"{figure} {clock} {corner}" for figure in ("skew", "insertion", "transition")
+               for clock in PERIODS for corner in CORNERS if (figure, clock, corner) not in found]
+    missing += [f"trunk layers {clock}" for clock in PERIODS if clock not in runs]
+    if missing:
+        sys.exit(f"handoff_figures: the clock checks in {work} give no figure for " + ", ".join(missing))
     return found, runs
 
 
