@@ -68,6 +68,101 @@ edge was not traced. The bins, gates, clock buffers and hold buffers were
 counted by ``scripts/cell_density.tcl`` on each clock tree database; the
 rest are the flow's own log lines.
 
-The release run of fb4ab90 was stopped in detailed route at 16:58, and the
-release run of section 4 started from a clean clone of eb3596f, which
-carries the change.
+The release run of fb4ab90 (``make signoff JOBS=14`` in a clean clone,
+started at 16:28) was stopped in detailed route at 16:58, since its result
+would repeat the sixth pass. A clean run of eb3596f, which carries the
+change, was started at 16:59 (section 3).
+
+3 Full pass of eb3596f
+======================
+
+``make signoff JOBS=14`` ran in a clean clone of eb3596f with an empty home
+folder. Placement, the tree and global route repeated the trial at 0.38
+line for line (the same target density, 725 leaf gates, 960 leaf delay
+stages and the same 20 edges at SRAM top edges). The flow took 55 minutes
+to the final database, against about 3 hours for the sixth pass.
+
+Detailed route converged in 9 iterations, and each antenna round in 4 or 5:
+
+::
+
+  first route       32987 19047 16914 1701 83 6 5 5 0
+  antenna round 1   1656 309 218 1 0        (67 nets over the ratio)
+  antenna round 5   62 2 1 0                (1 net over the ratio)
+  [WARNING FLW-0965] Route: 1 nets over the antenna ratio after 5 rounds
+
+The sixth pass needed more than 12 iterations from 41,081 violations. The
+routed design's figures, extracted by OpenRCX at both corners in the flow
+SDC (aged), and the ECO round's result:
+
+=====================================  ==============  ==================
+Figure (flow SDC, ECO figures)         Routed          After the ECO round
+=====================================  ==============  ==================
+Setup at ss (ns)                       +0.205          +0.190
+Hold at ff (ns)                        +0.070          +0.070
+Slew violations (pins, diodes too)     271             34
+Capacitance violations                 4               7
+Nets over the antenna ratio            1               0
+=====================================  ==============  ==================
+
+The round resized or added 75 cells and routed clean in 5 iterations, but
+it raised the capacitance count, so it was undone (FLW 992) and the routed
+design stands::
+
+  [WARNING FLW-0992] ECO round undone (capacitance_violations 4 to 7); the
+  routed design from before it stands as 5_2_route.odb
+
+Sign-off of that run reported SIGNOFF FAIL: 23 checks passed; slack and
+clocks failed only on the pending rows of setup at ss and clock-pin slew at
+typical, under which nothing failed any more; antenna failed on the one
+net; electrical and mutants were open. With the pending list brought up to
+date (a10a1a2), sign-off of the same build (``--only
+antenna,slack,clocks,electrical``) passed slack (66 of 66) and clocks (24
+of 24) and left antenna and electrical open.
+
+4 Release run of a10a1a2
+========================
+
+Release 1.0 is the clean run of a10a1a2, which differs from eb3596f only
+in the pending list. Its figures are given in section 5.
+
+5 Misses left and their causes
+==============================
+
+Setup closes in every mode: +0.142 ns in sign-off (aged at ss, from
+``u_tile_control/traverse_buffer`` to ``u_aggregation/similarity_4[4]``),
+against -1.395 ns in the sixth pass. The line buffer no longer binds. What
+is left:
+
+- Slew over 1.0 ns on 320 pins at ss, worst 2.444 ns. The worst net is a
+  ``nand2_1`` of the port-0 select of ``u_weights_1``, 745 um from its load
+  and routed 729 um on met1 at a height of 990 um, below the macro. The ECO round's
+  repair saw it but left it as it was: with routed parasitics read from
+  SPEF, repair_design estimates what it changes with wire-load models
+  (EST-0027) rather than with routed or placement parasitics.
+- Capacitance on four read-data pins of port 1 of ``u_weights_1``, worst
+  162.9 fF on ``dout1[21]`` against the macro's 27.56 fF. The pin (met4, on
+  the macro's top edge at (1165, 1422) um) drives a buffer 84 um away, but
+  the router took the net 414 um west on met1 along the edge and 284 um
+  back, 726 um of met1 in all. Why the router left the edge's rows that
+  way was not traced.
+- Antenna: ``u_parents/net7753``, from a ``buf_12`` at (1380, 1613) um to
+  ``u_parents/u_macro`` ``addr1[6]`` at (2092, 1557) um, runs 703 um on met3
+  into the pin, and the antenna rounds hung 55 diodes on it. A diode does
+  not shorten the met3 run that the side-area ratio counts (18,782 against
+  13,233); a buffer near the pin would.
+- ``scan_in[0]`` meets its first scan flip-flop with no port buffer
+  (sign-off ``electrical``, port_buffers). Port buffers are inserted before
+  global placement, while the scan inputs are still unconnected, and the
+  chains are stitched after it. In the sixth pass a hold buffer stood on
+  that shift path and served as the port buffer; here none is needed, so
+  the miss shows. It is covered by the pending row of the electrical check.
+- Clock skew of clk_core at ss in the own check: 0.795 ns against 0.6 (the
+  sixth pass 0.743), with the trunk rule and trunk layer rows as before.
+- Mutants, landing and accuracy are unchanged (RTL and bench unchanged).
+
+The next changes these point to are a port buffer placed by the scan
+stitch, a repair at the SRAM read-data pins that places the buffer at the
+pin, a buffer at SRAM input pins whose net runs far on one layer, and an
+ECO repair that estimates its new nets from placement rather than from
+wire-load models. None of them was tried in this pass.

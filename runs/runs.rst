@@ -213,10 +213,50 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 31 (SRAM top-edge rows); router 1,172 violations after five iterations
      - 3599.5 x 2399.0
      - release run of ``make signoff``, same counts as the sixth pass through global route and five route iterations; stopped, could not end within the session
+   * - full-11
+     - fb4ab90
+     - 32
+     - detailed route
+     - -0.086 (flow SDC, global route)
+     - -0.1
+     - +0.150 (flow SDC)
+     - 31 (SRAM top-edge rows)
+     - 3599.5 x 2399.0
+     - release run at placement density 0.60; stopped in detailed route, since it repeated the sixth pass; its tree and global route are the baseline of the density trials
+   * - density-0.45
+     - fb4ab90
+     - 32
+     - global route
+     - -0.623 (flow SDC)
+     - -5.8
+     - +0.150 (flow SDC)
+     - 1 edge away from SRAM top edges (FLW-0960), stopped
+     - 3599.5 x 2399.0
+     - ``PLACE_DENSITY`` 0.45 on the command line: largest 50 um bin 0.88 after the tree; not taken; eighth-pass record
+   * - density-0.38
+     - fb4ab90
+     - 32
+     - global route
+     - +0.065 (flow SDC)
+     - 0.0
+     - +0.151 (flow SDC)
+     - 20 (SRAM top-edge rows)
+     - 3599.5 x 2399.0
+     - ``PLACE_DENSITY`` 0.38: largest bin 0.78 after the tree against 1.02; taken into the flow (eb3596f); eighth-pass record
+   * - full-12
+     - eb3596f
+     - 32
+     - routed, sign-off
+     - +0.142 (aged, sign-off)
+     - 0.0
+     - +0.077; met in every mode
+     - router 0 violations
+     - 3599.5 x 2399.0
+     - eighth pass, 55 minutes to the final database; setup and clock-pin slew close; SIGNOFF FAIL on two stale pending rows and one antenna net; electrical and mutants open
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
 freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
-release run), the first to fourth full passes (the fourth record
+release run), the eighth (placement density, and release 1.0), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.
