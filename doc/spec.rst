@@ -35,7 +35,7 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  47,690 after synthesis (sixth pass)
+Standard cells                  47,690 after synthesis (release 1.0)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -52,7 +52,7 @@ worse at 32 buckets than at 64 (section 6.7).
 
 The plan's 36,000 cells were too few for the units it lists. The design
 needs the cells below at 32 buckets, counted on the hierarchical netlist of
-the sixth pass's synthesis (`make handoff-figures`), with the SRAM wrappers
+the synthesis of the release run of a10a1a2 (`make handoff-figures`), with the SRAM wrappers
 and their port multiplexers under "memories". The aggregation engine holds
 two fifths of them, in its pair arithmetic for both passes.
 

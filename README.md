@@ -12,44 +12,45 @@ the long-life grade (ss, 1.60 V, 100 C, 6% aging derate).
 ![Routed design](doc/layout_routed.png)
 
 The picture shows the metal of the routed design (met1 to met5) from the
-GDS of the sixth pass (commit 8428c5d), drawn by `scripts/gds_picture.py`.
+GDS of the release run of a10a1a2, drawn by `scripts/gds_picture.py`.
 The empty corner is the notch.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not made. The RTL is
+The design is **not signed off**. Release 1.0 is the release run of
+a10a1a2 (section Release 1.0), with its open items listed. The RTL is
 frozen with the changes recorded after the freeze (specification, section
 5.3 and 9.1), and the outline is frozen (section 7.1).
 
-The sixth pass built the clock tree from planned taps, timed the SRAMs with
-views scaled to ss and ff, bounded the clock crossings in shift as in the
-functional modes, and kept delay cells and x1 buffers out of setup repair
-(runs/2026-12-24-sixth-pass.rst). Its ECO round did not converge in detailed
-route and was stopped, so the routed design from before the round stands.
-All of that round's routing violations lay in the line buffer of `u_ingest`,
-which the clock tree's gate copies, delay stages and hold buffers fill to
-95% of its area; the setup and slew misses lie on nets the router took round
-that region (runs/2026-12-24-seventh-pass.rst). The round's route is now
-bounded to 8 iterations and undone on any violation left. Four trials to
-make room there (spreading after the gates are cloned, placement padding,
-a partial blockage, a scan order by clock net) are recorded; none is in
-the flow.
-Its sign-off run (commit 8428c5d, in the pass's clone) gave SIGNOFF OPEN:
-every check that fails is on the pending list. Routing, LVS, DRC,
-parasitics, antennas, IR drop, the RTL match, gate-level simulation, hold in
-every mode and shift setup pass. What fails stands in `signoff/pending` with
-its figure and cause: setup at ss (-1.395 ns in `aged`, -0.722 ns in `func`)
-and slew and capacitance, mostly on nets that the router took around the
-clock cells of the hub, with the port-0 union-find hop 0.156 ns short in
-`aged` with the scaled SRAM views, the clock-pin slew at typical on 4 pins, and the mutation score.
-The own checks miss the clock skew at ss (0.743 ns), the trunk rule on the
-two port stubs and the trunk layers, the up-pass landing counted from the
-order-list read, and the accuracy target.
+The eighth pass lowered the placement density from 0.60 to 0.38. The
+standard cells take 14% of the free core, and at 0.60 the clock tree's gate
+copies, delay stages and hold buffers had filled the line buffer of
+`u_ingest` to 95% of its area, where the router detoured the nets that
+missed setup and slew in the sixth pass. At 0.38 no 50 um bin passes 0.78
+after the tree, setup closes in every mode and the clock-pin slew at
+typical passes (runs/2026-12-24-eighth-pass.rst).
+
+Sign-off of the release run gives SIGNOFF OPEN. Routing, LVS, DRC,
+parasitics, IR drop, the RTL match, gate-level simulation, setup and hold
+in every mode, clocks and port skew pass. What fails stands in
+`signoff/pending` with its figure and cause:
+
+| Open item | Figure (release run of a10a1a2) | Cause |
+|---|---|---|
+| Electrical: slew | 320 pins over 1.0 ns at ss, 8 at tt, worst 2.444 ns | a `nand2_1` of the port-0 select of `u_weights_1` drives 745 um, routed on met1; the ECO round's repair was undone |
+| Electrical: capacitance | 4 SRAM read-data pins, worst 162.9 fF against 27.56 fF (`u_weights_1` `dout1[21]`) | the router took the net 726 um on met1 along the macro's top edge to a buffer 84 um away |
+| Electrical: port buffer | `scan_in[0]` meets its first scan flip-flop directly | port buffers are inserted before the scan chains are stitched |
+| Antenna | 1 net, ratio 18,782 against 13,233 on met3 | a 703 um met3 run into `u_parents` `addr1[6]`; diodes do not shorten it |
+| Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
+| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.795 ns at ss (open), 0.429 at tt, 0.297 at ff | `make clock-checks` |
+| Clock trunk rule and layers (own check) | port stubs on the default rule; 2,523 runs off met3 and met4 | short met1 and met2 jogs at the wide met3 vias |
+| Up-pass landing (own check) | 11 to 46 cycles against 8 | the engine's order-list queue |
+| Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
 
 ## Targets and results
 
-The routed figures come from the sixth pass (sign-off run of 8428c5d and the
-own checks of the same database); the others from the targets named in the
+The routed figures come from the release run of a10a1a2 (its sign-off run
+and the own checks of the same database); the others from the targets named in the
 last column. SRAM timing rests on the macros' typical Liberty scaled to ss
 and ff by the kit's cell ratio, with a 10% derate on top, and is an
 estimate.
@@ -66,18 +67,18 @@ estimate.
 | Coverage | 90% lines and branches | 99.5% lines, 99.4% branches | `make coverage` |
 | Four-state check after reset | no unknown control output | passed on the RTL and on the final netlist | `make fourstate`, `make fourstate-final` |
 | Scan | 8 chains, shift through each | 320 + 7 x 974 flops; shift passed on the final netlist | `make scan-shift` |
-| Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6, antenna 1 of 1 | sign-off `routing`, `antenna` |
-| Setup at ss, routed | 0 ns | -1.395 ns `aged` (5 endpoints), -0.722 ns `func` (1) (open); `shift` +7.99 ns; +2.66 ns `aged` at tt | sign-off `slack` |
-| Hold, routed | 0 ns | met in every mode, +0.069 ns at ff | sign-off `slack` |
-| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance | slew over on 460 pins at ss (worst 4.38 ns), capacitance over on 11 (worst 131 fF on a `weights_1` read-data pin) (open) | sign-off `electrical` |
-| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.743 ns at ss (open), 0.398 at tt, 0.265 at ff | `make clock-checks` |
-| Clock insertion | 3.5 ns | clk_core 3.300 ns, clk_reg 1.261 ns at ss; 1.870 and 0.734 at tt | `make clock-checks` |
-| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.536 ns at ss, 0.361 at tt, 0.284 at ff; clock pins 233 ps at typical on 4 of 7,138 (open) | `make clock-checks`, sign-off `clocks` |
-| Port-register skew | 0.5 ns from the mean (with macros) | 0.324 ns | sign-off `clocks` |
-| Clock trunk | met3 and met4, double width and spacing | rule on 1,050 of 1,051 and 5 of 6 trunk nets (the port stubs keep the default rule); 2,802 and 42 runs off met3 and met4 (open) | `make clock-checks` |
+| Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6; antenna 1 net over (open) | sign-off `routing`, `antenna` |
+| Setup at ss, routed | 0 ns | +0.142 ns `aged`, +0.407 ns `func`; `shift` +8.25 ns; +2.67 ns `aged` at tt | sign-off `slack` |
+| Hold, routed | 0 ns | met in every mode, +0.077 ns at ff | sign-off `slack` |
+| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | slew over on 320 pins at ss (worst 2.444 ns), capacitance over on 4 SRAM read-data pins (worst 162.9 fF), `scan_in[0]` without a port buffer (open) | sign-off `electrical` |
+| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.795 ns at ss (open), 0.429 at tt, 0.297 at ff | `make clock-checks` |
+| Clock insertion | 3.5 ns | clk_core 3.289 ns, clk_reg 1.336 ns at ss; 1.878 and 0.777 at tt | `make clock-checks` |
+| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.531 ns at ss, 0.363 at tt, 0.289 at ff; clock pins 137 ps at typical | `make clock-checks`, sign-off `clocks` |
+| Port-register skew | 0.5 ns from the mean (with macros) | 0.232 ns (clk_core), 0.340 ns (clk_reg, limit 1.2) | sign-off `clocks` |
+| Clock trunk | met3 and met4, double width and spacing | rule on 1,289 of 1,290 and 7 of 8 trunk nets (the port stubs keep the default rule); 2,523 and 58 runs off met3 and met4 (open) | `make clock-checks` |
 | Aged derate | 6% on data-path cells | 1.0600 on data cells, 1.0000 on clock cells | `make clock-checks` |
-| Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed | sign-off checks of those names |
-| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV), at 138.3 mW of which 101.6 mW in the SRAMs | sign-off `ir`, `power` |
+| Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed in the release run | sign-off checks of those names |
+| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.48% on VSS, at 139.4 mW | sign-off `ir`, `power` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | sign-off `lvs` |
 | DRC | kit deck, no marker | passed, 3 of 3 items | sign-off `drc` |
 
@@ -134,13 +135,13 @@ inputs changed.
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs one `make signoff` from a clean checkout
-of the release commit, and the sixth pass was advanced by `git pull` while
-it ran and had its ECO round stopped (runs/2026-12-24-sixth-pass.rst). A
-clean run of 545ac2b was started and stopped in detailed route, because it
-could not end within the session. A second clean run, of 2bea158 with `make
-signoff JOBS=14`, repeated the sixth pass through global route and five
-detailed-route iterations and was stopped for the same reason
-(runs/2026-12-24-seventh-pass.rst). The hand-off views of `make views`,
-their checks and the documents for integration (Integration datasheet,
-Results) carry the sixth pass's figures, and the block is not signed off.
+Release 1.0 is commit a10a1a2, built by one `make signoff JOBS=14` from a
+clean checkout with an empty home folder (the release run of a10a1a2,
+runs/2026-12-24-eighth-pass.rst, and the last row of runs/signoff.csv). Its
+sign-off verdict is SIGNOFF OPEN, so the block is **not signed off**, and
+`signoff run --release` was not run. The items that are open are those of
+the table in section Status, as `signoff/pending` lists them. The hand-off
+views of `make views`, their comparisons (`make views-compare`) and the
+figures of the integration datasheet and the results document come from
+that run's database. Later commits change documents and the figure
+scripts only.
