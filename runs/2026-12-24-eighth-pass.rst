@@ -123,8 +123,44 @@ of 24) and left antenna and electrical open.
 4 Release run of a10a1a2
 ========================
 
-Release 1.0 is the clean run of a10a1a2, which differs from eb3596f only
-in the pending list. Its figures are given in section 5.
+Release 1.0 is commit a10a1a2, which differs from eb3596f only in the
+pending list. ``make signoff JOBS=14`` ran in a clean clone of it with an
+empty home folder, from 18:59 to 20:21 (the final database at 19:56; views
+and a CI dry run shared the machine for part of it). It repeated the run of
+eb3596f: the same global-route overflow line, the same antenna warning,
+the same undone ECO round (FLW 992), a final DEF equal line for line apart
+from its header, the same own clock checks and the same sign-off figures
+(runs/signoff.csv). Sign-off's verdict::
+
+  SIGNOFF OPEN sawatch_dpu (not signed off): 25 passed; open: mutants,
+  antenna, electrical; not applicable: lock, frozen, rebuilt, levels,
+  faults, record
+
+The own checks ``clock-checks`` (skew and trunk rows) and ``landing``
+failed as the pending list has them; scan shift, the final floorplan check
+and the four-state check of the final netlist passed. Since a miss is open,
+``signoff run --release`` was not run. Excerpts of this run's reports
+(verdict, every check, DRC and LVS items, worst setup and hold paths,
+global-route congestion) are in 2026-12-24-release-excerpts.txt beside this
+record. ``make views views-compare handoff-figures`` on this run's build
+passed the LEF against the GDS and the Liberty models against the routed
+design; the documents' tables are that target's output.
+
+========================================  ==============  ==============
+Sign-off figure                           Sixth pass      Release 1.0
+========================================  ==============  ==============
+Setup, aged at ss (ns)                    -1.395          +0.142
+Setup, func at ss (ns)                    -0.722          +0.407
+Hold, worst (ns)                          +0.069          +0.077
+Slew misses at ss (pins)                  460             320
+Capacitance misses (pins)                 11              4
+Antenna nets                              0               1
+Clock-pin slew at typical (ps)            233             137
+clk_core skew at ss, own check (ns)       0.743           0.795
+Power (mW)                                138.3           139.4
+Wire (mm, sign-off)                       2,685           2,721
+Cell area (um2)                           494,644         502,521
+========================================  ==============  ==============
 
 5 Misses left and their causes
 ==============================

@@ -253,6 +253,16 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - router 0 violations
      - 3599.5 x 2399.0
      - eighth pass, 55 minutes to the final database; setup and clock-pin slew close; SIGNOFF FAIL on two stale pending rows and one antenna net; electrical and mutants open
+   * - release 1.0
+     - a10a1a2
+     - 32
+     - routed, sign-off
+     - +0.142 (aged, sign-off)
+     - 0.0
+     - +0.077; met in every mode
+     - router 0 violations
+     - 3599.5 x 2399.0
+     - release run from a clean checkout, equal to full-12 (final DEF equal apart from its header); SIGNOFF OPEN, 25 passed; open mutants, antenna, electrical; own checks clock-checks and landing miss as listed
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
