@@ -137,7 +137,8 @@ inputs changed.
 
 Release 1.0 is commit a10a1a2, built by one `make signoff JOBS=14` from a
 clean checkout with an empty home folder (the release run of a10a1a2,
-runs/2026-12-24-eighth-pass.rst, and the last row of runs/signoff.csv). Its
+runs/2026-12-24-eighth-pass.rst, runs/signoff.csv and the report
+excerpts in runs/2026-12-24-release-excerpts.txt). Its
 sign-off verdict is SIGNOFF OPEN, so the block is **not signed off**, and
 `signoff run --release` was not run. The items that are open are those of
 the table in section Status, as `signoff/pending` lists them. The hand-off
