@@ -144,5 +144,6 @@ sign-off verdict is SIGNOFF OPEN, so the block is **not signed off**, and
 the table in section Status, as `signoff/pending` lists them. The hand-off
 views of `make views`, their comparisons (`make views-compare`) and the
 figures of the integration datasheet and the results document come from
-that run's database. Later commits change documents and the figure
-scripts only.
+that run's database. Later commits change documents, run records, the
+wording of one pending row and the figure scripts, and nothing that the
+flow reads.
