@@ -146,6 +146,32 @@ record. ``make views views-compare handoff-figures`` on this run's build
 passed the LEF against the GDS and the Liberty models against the routed
 design; the documents' tables are that target's output.
 
+The comparison of the LEF with the GDS (``make views-compare``)::
+
+  bounding box (um)               3599.500 x 2399.040      3599.500 x 2399.040
+  notch lower left (um)           2159.700, 1199.520
+  GDS shapes in the notch      li1 0, met1 0, met2 0, met3 0, met4 0, met5 0
+  Edge                 Layers        Pins  Shapes  Same box in GDS  Label on shape
+  notch, horizontal    met2            35      35               35              35
+  notch, vertical      met3             2       2                2               2
+  south                met2            19      19               19              19
+  supply straps        met5             2     177              177               2
+  west                 met3            95      95               95              95
+  LEF AGAINST GDS PASS
+
+and of the Liberty models with the routed design's own timing of the
+ports::
+
+  PASS  ss setup  largest difference    -0.01 ps at reg_addr[1] fall, limit 2 ps
+  PASS  ss hold   largest difference     0.00 ps at every arc, limit 2 ps
+  PASS  ss late   largest difference     0.01 ps at scan_out[7] rise, limit 10 ps
+  PASS  ff setup  largest difference    -0.01 ps at in_data[31] rise, limit 2 ps
+  PASS  ff hold   largest difference     0.00 ps at every arc, limit 2 ps
+  PASS  ff early  largest difference     0.01 ps at out_data[5] fall, limit 10 ps
+  MODEL COMPARISON PASS
+
+The sign-off figures of the release against the sixth pass:
+
 ========================================  ==============  ==============
 Sign-off figure                           Sixth pass      Release 1.0
 ========================================  ==============  ==============
