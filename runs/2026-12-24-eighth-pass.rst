@@ -42,7 +42,7 @@ the repair of each stage, with placement parasitics at the tree and
 global-route parasitics at global route.
 
 =======================================  ==============  ==============  ==============
-Figure                                   0.60 (fb4ab90)  0.45 (trial)    0.38 (trial)
+Figure (overflow at SRAM top edges)      0.60 (fb4ab90)  0.45 (trial)    0.38 (trial)
 =======================================  ==============  ==============  ==============
 Largest bin after placement              0.69            0.57            0.49
 Largest bin after the tree               1.02            0.88            0.78
@@ -54,9 +54,7 @@ Hold buffers                             577             566             601
 Setup after the tree (ns)                +0.09           +0.10           +0.10
 Setup after global route (ns)            -0.086          -0.623          +0.065
 Global-route wire (mm)                   3,464           3,520           3,554
-Overflow check (FLW 960/961)             31 edges at     stopped, 1 edge 20 edges at
-                                         SRAM top edges  at (1407.6,     SRAM top edges
-                                                         1469.7) um
+Overflow check (FLW 960/961)             31 SRAM edges   stopped         20 SRAM edges
 =======================================  ==============  ==============  ==============
 
 At 0.38 the region after the tree stays below 0.8 everywhere, at 2.6% more
