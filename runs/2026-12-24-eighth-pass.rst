@@ -42,7 +42,7 @@ the repair of each stage, with placement parasitics at the tree and
 global-route parasitics at global route.
 
 =======================================  ==============  ==============  ==============
-Figure (overflow at SRAM top edges)      0.60 (fb4ab90)  0.45 (trial)    0.38 (trial)
+Figure                                   0.60 (fb4ab90)  0.45 (trial)    0.38 (trial)
 =======================================  ==============  ==============  ==============
 Largest bin after placement              0.69            0.57            0.49
 Largest bin after the tree               1.02            0.88            0.78
