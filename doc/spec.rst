@@ -678,9 +678,12 @@ engine and not the strip along the south edge. Mirrored about y,
 `sorted_edges_0` turns its port-1 control pins west, so it keeps its west
 channel. Both changes come from the first global route after the clock tree,
 which overflowed at those pins (run record on the first full pass). Top
-edges lie 0.8 um above a multiple of 6.9 um, the alignment that routed
-cleanly on this kit, and soft blockages keep logic out of the channel
-mouths. The floorplan check passes on the placed design for channels,
+edges lie on a multiple of 6.9 um, the global-route gcell pitch, and soft
+blockages keep logic out of the channel mouths. The plan put them 0.8 um
+above such a multiple; global route then saw no vertical capacity out of
+the gcell row that holds the top-edge pins, and their read-data nets ran
+along the macro's top edge to its corner and back, up to 800 um (run
+record of the ninth pass). The floorplan check passes on the placed design for channels,
 orientations, top edges and the notch keep-out.
 
 7.4 Power grid

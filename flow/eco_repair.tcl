@@ -106,6 +106,12 @@ proc ::eco_round {} {
   # ----------------------------------------------------------------------------
   source [file join $::route_dir repair_cells.tcl]
   global_route -start_incremental -allow_congestion
+  # Placement estimates first, so that every net the repair adds or changes
+  # is estimated from its Steiner tree; the extraction then overrides them
+  # on every routed net. Without the estimates the resizer took wire-load
+  # models for its new nets (EST-0027), and three of the buffers it added in
+  # the release run drove up to 0.23 pF against 0.18 once routed.
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $results/5_2_eco_before_$corner.spef
   }

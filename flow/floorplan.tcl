@@ -57,10 +57,17 @@ set plan {
 set flush_west  {}
 set flush_north {u_sorted_edges_0 u_sorted_edges_1}
 
-# Top edges go 0.8 um above a multiple of 6.9 um, the spacing to the row and
-# track pattern that routed on this kit. Macro x steps are two sites.
+# Top edges lie on a multiple of 6.9 um, the global-route gcell pitch, so
+# that no gcell row is shared between a macro and the free ground above it.
+# With the tops 0.8 um into such a row, global route found no vertical
+# capacity out of it over the macro, and the read-data nets of the pins on
+# the top edge ran along the row to the macro's corner and back: 49.3 mm of
+# route on the macro nets of the release database, 41 of them over 300 um,
+# against 29.5 mm and 9 with the tops on the pitch (scratch global routes of
+# the same database, run record of the ninth pass). Macro x steps are two
+# sites.
 set top_pitch  6.9
-set top_offset 0.8
+set top_offset 0.0
 set x_step     0.92
 set channel    60.0
 

@@ -31,6 +31,13 @@ export PLACE_DENSITY        = 0.38
 # The port buffers are a plain buf_4, which the resizer sizes later. Left
 # to choose, buffer_ports took clkdlybuf4s15_1 delay cells for 104 ports.
 export BUFFER_PORTS_ARGS    = -buffer_cell sky130_fd_sc_hd__buf_4
+# The flow's repair_design, at placement and at global route, works 20% under
+# the slew and capacitance limits, for the routed wire and the antenna diodes
+# that its estimates do not see. With no margin, 87 pins that were not
+# diodes missed the slew limit in the release run's sign-off, most of them
+# by under 0.2 ns.
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/sram_outputs.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_padding.tcl

@@ -26,12 +26,25 @@ proc ::repair_with_setup_cells {command args} {
   return -options $options $result
 }
 
+# Longest wire that repair_design leaves between a driver and its loads.
+# Left to the slew limit, it left two-pin nets of 500 to 1,000 um between
+# buffers, which the release run routed at 1.0 to 1.5 ns at ss once the
+# antenna rounds had hung 20 to 55 diodes on each of them: those diodes were
+# 233 of the 320 slew misses in sign-off. A scratch repair of the release
+# run's placed database at 500 um split 623 such nets with 747 buffers and
+# left the worst setup slack where it was; at 350 um it took 1,680 buffers
+# and lost 0.22 ns. The resizer's own repeater spacing here is about 3 mm.
+set ::repair_max_wire_length 500
+
 # ------------------------------------------------------------------------------
 # Wrapped repair commands
 # ------------------------------------------------------------------------------
 if {[info commands ::repair_design_stock] eq ""} {
   rename ::repair_design ::repair_design_stock
   proc ::repair_design {args} {
+    if {"-max_wire_length" ni $args} {
+      lappend args -max_wire_length $::repair_max_wire_length
+    }
     ::repair_with_setup_cells ::repair_design_stock {*}$args
   }
 

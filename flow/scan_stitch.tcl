@@ -307,6 +307,28 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# Port buffer for a scan input: a buf_4 at the pin whose output starts the
+# chain. Returns the net that the first flip-flop's scan input takes.
+proc ::scan_input_buffer {block port index} {
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_port_net_$index"]
+    $port connect $port_net
+  }
+  set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set chain_net [odb::dbNet_create $block "scan_in_net_$index"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $chain_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core    [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $chain_net
+}
+
 set chain_file [expr {[info exists ::env(SCAN_CHAINS_FILE)] ? $::env(SCAN_CHAINS_FILE) : "$::env(REPORTS_DIR)/scan_chains.txt"}]
 set listing [open $chain_file w]
 
@@ -314,7 +336,11 @@ set index 0
 foreach chain $chains {
   lassign $chain domain members
 
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  # The flow buffers ports ahead of global placement, before the chains
+  # exist, so each scan input gets its port buffer here, next to its pin.
+  # Without it scan_in[0] met its first flip-flop directly in the release run.
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set previous [::scan_input_buffer $block $in_port $index]
   set wire 0
   set position 0
   foreach inst $members {

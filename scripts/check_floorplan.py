@@ -15,7 +15,7 @@ NOTCH_HEIGHT = 0.5
 ASPECT = 1.5
 ORIENTATIONS = {"R0", "R180", "MX", "MY"}
 TOP_PITCH = 6.9
-TOP_OFFSET = 0.8
+TOP_OFFSET = 0.0
 CHANNEL = 60.0
 TAP_REACH = 14.0
 UTILIZATION_TOLERANCE = 1.0
@@ -244,7 +244,7 @@ for inst in macros:
     rest = (top - TOP_OFFSET) % TOP_PITCH
     if min(rest, TOP_PITCH - rest) > 0.005:
         problems.append(f"{inst.getName()} top edge at {top:.3f} um")
-check(f"macro top edges lie {TOP_OFFSET:g} um above a multiple of {TOP_PITCH:g} um", problems)
+check(f"macro top edges lie {TOP_OFFSET:g} um above a multiple of the {TOP_PITCH:g} um gcell pitch", problems)
 
 problems = []
 for first, second in combinations(macros, 2):
