@@ -21,6 +21,38 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The router writes the report only when it ends with congestion. With no
+# report, the usage that it stores in the database's gcell grid is counted,
+# so that a report that is missing for any other reason still fails here.
+if {![file exists $report]} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    utl::error FLW 929 "Global route wrote no congestion report and left no gcell grid to count"
+  }
+  set columns [llength [$grid getGridX]]
+  set rows    [llength [$grid getGridY]]
+  set over    0
+  set layers  0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] < 1} {
+      continue
+    }
+    incr layers
+    for {set i 0} {$i < $columns} {incr i} {
+      for {set j 0} {$j < $rows} {incr j} {
+        if {[$grid getUsage $layer $i $j] > [$grid getCapacity $layer $i $j]} {
+          incr over
+        }
+      }
+    }
+  }
+  if {$over > 0 || $columns == 0 || $rows == 0} {
+    utl::error FLW 929 "Global route wrote no congestion report, but $over gcells of its $columns by $rows grid are over capacity"
+  }
+  utl::info FLW 961 "Global route overflow: none (no congestion report; $columns by $rows gcells on $layers layers within capacity)"
+  return
+}
+
 set handle [open $report]
 set text   [read $handle]
 close $handle
