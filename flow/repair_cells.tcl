@@ -28,13 +28,17 @@ proc ::repair_with_setup_cells {command args} {
 
 # Longest wire that repair_design leaves between a driver and its loads.
 # Left to the slew limit, it left two-pin nets of 500 to 1,000 um between
-# buffers, which the release run routed at 1.0 to 1.5 ns at ss once the
+# buffers, which the release 1.0 run routed at 1.0 to 1.5 ns at ss once the
 # antenna rounds had hung 20 to 55 diodes on each of them: those diodes were
-# 233 of the 320 slew misses in sign-off. A scratch repair of the release
-# run's placed database at 500 um split 623 such nets with 747 buffers and
-# left the worst setup slack where it was; at 350 um it took 1,680 buffers
-# and lost 0.22 ns. The resizer's own repeater spacing here is about 3 mm.
-set ::repair_max_wire_length 500
+# 233 of the 320 slew misses in sign-off. A limit of 500 um (450d2e7, with
+# the SRAM tops on the pitch) took the antenna violations that global route
+# found from 835 to 614, but it
+# strung repeaters every 300 to 480 um along the long paths from the
+# weights read data through the similarity lookup, and their setup at
+# global route fell from +0.065 to -0.29 ns (ninth-pass record). At 1,000 um
+# only the longest nets are split; the slew margin in layout.mk covers the
+# shorter ones. The resizer's own repeater spacing here is about 3 mm.
+set ::repair_max_wire_length 1000
 
 # ------------------------------------------------------------------------------
 # Wrapped repair commands
