@@ -119,7 +119,11 @@ proc ::eco_round {} {
     utl::info FLW 988 [format "Repair starts at %s: setup %.3f ns, hold %.3f ns" $corner \
       [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
   }
-  repair_design -slew_margin 10 -cap_margin 10
+  # The round repairs slew and capacitance; it splits no long wire, which
+  # placement and global route have done (repair_cells.tcl). With the wire
+  # limit, a round put 55 buffers into long routed nets, and the incremental
+  # global route then stopped on one of them (GRT-0029, pass of 46997ab).
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 5000
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $::eco_hold_margin -skip_buffer_removal
@@ -224,9 +228,14 @@ proc ::eco_round {} {
   }
 }
 
-# Puts the routed design from before the round back, and ends the session
+# Puts the routed design from before the round back, and ends the session.
+# The round writes that database first; route_session.tcl wrote the same
+# design as 5_2_route.odb before the round began, so without it that stands.
 proc ::eco_undo {reason} {
-  file copy -force $::env(RESULTS_DIR)/5_2_eco_before.odb $::route_db
+  set before $::env(RESULTS_DIR)/5_2_eco_before.odb
+  if {[file exists $before]} {
+    file copy -force $before $::route_db
+  }
   utl::warn FLW 992 "ECO round undone ($reason); the routed design from before it stands as 5_2_route.odb"
   exit 0
 }

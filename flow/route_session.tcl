@@ -29,4 +29,10 @@ source [file join $::route_dir antenna_rounds.tcl]
 source [file join $::route_dir eco_repair.tcl]
 
 ::antenna_rounds "Route"
-::eco_round
+# Any stop inside the round undoes it: the round's incremental global route
+# stopped once on a pin of a buffer that the round had added (GRT-0029) and
+# took the whole routing step with it.
+file delete -force $::env(RESULTS_DIR)/5_2_eco_before.odb
+if {[catch {::eco_round} message]} {
+  ::eco_undo "ECO round stopped: $message"
+}
