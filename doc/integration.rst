@@ -6,18 +6,17 @@ Sawatch-DPU Integration Datasheet
 =======
 
 Sawatch-DPU is delivered as a hard block, `sawatch_dpu`, on an L-shaped
-outline in sky130hd. It holds 47,690 standard cells after the synthesis
-of the release run of a10a1a2 and ten SRAM macros, routes its signals on met1
-to met4, and takes its supply from met5 straps that end on its edges. The
-matcher's tile buffers sit in the notch of the L. The function and the
+outline in sky130hd. It holds 47,270 standard cells after the synthesis
+of the release run of 3ab88d6 and ten SRAM macros, routes its signals on
+met1 to met4, and takes its supply from met5 straps that end on its edges.
+The matcher's tile buffers sit in the notch of the L. The function and the
 ports are given in the Specification and in the Interface Specification.
 
 `make views` writes the views below into `build/views`. They are made
-from the routed database of the release run of a10a1a2, and the figures of
+from the routed database of the release run of 3ab88d6, and the figures of
 this datasheet come from that database unless a table says otherwise. The
-ECO round of that run raised the capacitance misses from 4 to 7 and was
-undone, so the database is the routed one from before that round, and its
-electrical and antenna misses stand (section 9).
+ECO round of that run found no slew or capacitance miss on the routed
+design and did not run. The final database is therefore the routed one.
 
 =========================  ==========================  =================================================
 View                       File                        Made by
@@ -71,7 +70,7 @@ edge of the L, 1.0 um deep, 0.14 um wide on met2 and 0.30 um wide on met3.
 The position is the centre of the pin, and the budget is the external delay
 of section 4 in `func` and `aged`, in which `scan_en` and `test_mode` are
 held static. The table is written by `scripts/handoff_figures.py` from the
-final database of the release run of a10a1a2.
+final database of the release run of 3ab88d6.
 
 ===========  ===================  =========  =====  ===============================  ===========
 Edge         Pin                  Direction  Layer  Position (um)                    Budget (ns)
@@ -104,17 +103,15 @@ Bus bits are placed in order, the lowest bit first, at a pitch of 4.60 um
 on met2 and 4.08 um on met3. Each input pin that reaches a gate carries the
 gate area of its port buffer, and each output driven by a cell with a
 diffusion area in its LEF carries that area, so the parent's antenna repair
-sees the block's side of those nets. The pin `scan_in[0]` has no port
-buffer and carries the gate area of the flip-flop input that it meets
-(section 6). 28 pins carry neither: the 24 unread inputs
-``reg_wdata[31:8]``, behind which no gate lies, and the constant
+sees the block's side of those nets. 28 pins carry neither: the 24 unread
+inputs ``reg_wdata[31:8]``, behind which no gate lies, and the constant
 outputs ``out_data[14:11]``, driven by the low output of tie cells, whose
 LEF gives no diffusion area. The parent treats them as unprotected.
 
-The abstract was compared with the GDS of the release run of a10a1a2 by
+The abstract was compared with the GDS of the release run of 3ab88d6 by
 `scripts/lef_gds_compare.py`. The bounding box and the boundary layer
 agree, no li1 or metal shape lies in the notch, and every one of the 151
-signal pins and 177 supply pin shapes has the same rectangle in the GDS,
+signal pins and 178 supply pin shapes has the same rectangle in the GDS,
 with its label on it.
 
 3 Clocks and resets
@@ -129,12 +126,12 @@ targets are listed below.
 ==========  =========  ===========  ==========================  ==============================
 Clock       Function   Scan shift   Entry                       Insertion delay, ss / tt / ff
 ==========  =========  ===========  ==========================  ==============================
-`clk_core`  80 MHz     20 MHz       notch wall, inner corner    3.289 / 1.878 / 1.296 ns
-`clk_reg`   25 MHz     20 MHz       west edge                   1.336 / 0.777 / 0.541 ns
+`clk_core`  80 MHz     20 MHz       notch wall, inner corner    3.239 / 1.818 / 1.246 ns
+`clk_reg`   25 MHz     20 MHz       west edge                   1.358 / 0.792 / 0.553 ns
 ==========  =========  ===========  ==========================  ==============================
 
 The insertion delay is that of the latest register or SRAM clock pin, from
-the own clock checks of the release run of a10a1a2. Both clocks are within
+the own clock checks of the release run of 3ab88d6. Both clocks are within
 the 3.5 ns target at every corner. The parent must time the block
 with propagated clocks, because the models carry the insertion delay in
 their clock tree arcs (section 5).
@@ -186,8 +183,8 @@ given. They are the constraints of the `func` and `aged` modes, which hold
 50 ns period, and both resets are held inactive by case analysis. Each
 external delay is counted from the clock edge as it reaches the block's
 registers, at the mean arrival of their clock pins. In sign-off of the
-release run of a10a1a2 that arrival lies 3.005 ns (`clk_core`) and
-1.347 ns (`clk_reg`) after the clock pin at ss and 1.140 ns and 0.524 ns
+release run of 3ab88d6 that arrival lies 2.971 ns (`clk_core`) and
+1.365 ns (`clk_reg`) after the clock pin at ss and 1.129 ns and 0.529 ns
 after it at ff.
 
 ===============================  =======  =========  ===========  ===========
@@ -203,7 +200,7 @@ chain 0
 ===============================  =======  =========  ===========  ===========
 
 The block's use of each budget is given below, from the routed design of
-the release run of a10a1a2 extracted at ss with the kit's maximum rules. The
+the release run of 3ab88d6 extracted at ss with the kit's maximum rules. The
 internal share is the period less the external delay and the setup
 uncertainty, and the use is that share less the worst setup slack at ss.
 The last column is the worst hold slack at ff. The table is written by
@@ -212,19 +209,19 @@ The last column is the worst hold slack at ff. The table is written by
 =================  =============  =============  =====================  =====================  ===================
 Ports              External (ns)  Internal (ns)  Used, func ss (slack)  Used, aged ss (slack)  Hold slack, func ff
 =================  =============  =============  =====================  =====================  ===================
-``in_*`` inputs    4.40           7.70           5.94 (+1.755)          6.20 (+1.504)          +0.135
-``in_*`` outputs   4.40           7.70           2.02 (+5.677)          2.14 (+5.559)          +0.546
-``out_*`` inputs   6.25           5.85           4.47 (+1.382)          4.66 (+1.191)          +0.173
-``out_*`` outputs  6.25           5.85           1.36 (+4.489)          1.45 (+4.399)          +0.283
-``reg_*`` inputs   18.00          20.80          9.18 (+11.621)         9.67 (+11.126)         +0.150
-``reg_*`` outputs  18.00          20.80          1.98 (+18.822)         2.12 (+18.679)         +0.226
+``in_*`` inputs    4.40           7.70           6.27 (+1.429)          6.57 (+1.127)          +0.180
+``in_*`` outputs   4.40           7.70           2.23 (+5.466)          2.36 (+5.344)          +0.524
+``out_*`` inputs   6.25           5.85           4.47 (+1.376)          4.68 (+1.171)          +0.231
+``out_*`` outputs  6.25           5.85           1.70 (+4.154)          1.80 (+4.052)          +0.229
+``reg_*`` inputs   18.00          20.80          9.46 (+11.345)         9.97 (+10.831)         +0.158
+``reg_*`` outputs  18.00          20.80          1.20 (+19.597)         1.28 (+19.524)         +0.227
 =================  =============  =============  =====================  =====================  ===================
 
-The frame writer's `out_ready` input is the tightest budget, with 1.19 ns
-left at end of life, and the matcher inputs have the least hold margin at
-ff (0.135 ns). A parent that balances its own registers to the block's
-clock pin rather than to the block's registers moves every budget by the
-insertion delay above.
+The matcher inputs are the tightest budget, with 1.13 ns left at
+`in_valid` at end of life, and the register port inputs have the least
+hold margin at ff (0.158 ns at `reg_req`). A parent that balances its own
+registers to the block's clock pin rather than to the block's registers
+moves every budget by the insertion delay above.
 
 5 Timing models
 ===============
@@ -257,8 +254,8 @@ The parent must observe three rules:
 
 - Time the block with propagated clocks. The models' clock tree arcs stand
   for the block's insertion delay, and with an ideal clock OpenSTA leaves
-  it out of every arc. In the release run of a10a1a2 these arcs are 0.30
-  to 3.41 ns.
+  it out of every arc. In the release run of 3ab88d6 these arcs are 0.31
+  to 3.37 ns.
 - Keep the parent's OCV derates off the model cell (for example
   `set_timing_derate -cell_delay 1.0` on its library cell), since its arcs
   already hold the block's derates.
@@ -271,23 +268,23 @@ The parent must observe three rules:
 `scripts/model_compare.py` times each model in OpenSTA, in a wrapper with
 the mode's periods and loads, and compares every port arc with the routed
 design under the mode's derates. The largest differences on the release
-run of a10a1a2 are given below, for the delivered models and for the
+run of 3ab88d6 are given below, for the delivered models and for the
 output of `write_timing_model` alone.
 
 =====  ===========================  ================  ==========================
 Model  Arcs                         Delivered model   `write_timing_model` alone
 =====  ===========================  ================  ==========================
-ss     input setup                  -0.01 ps          -949 ps (`reg_addr[2]`)
-ss     input hold                   0.00 ps           -235 ps (`in_valid`)
-ss     output, latest arrival       +0.01 ps          -376 ps (`scan_out[1]`)
-ff     input setup                  -0.01 ps          -145 ps (`reg_addr[2]`)
-ff     input hold                   0.00 ps           -87 ps (`scan_in[3]`)
-ff     output, earliest arrival     +0.01 ps          +133 ps (`scan_out[1]`)
+ss     input setup                  +0.01 ps          -985 ps (`reg_addr[0]`)
+ss     input hold                   0.00 ps           -238 ps (`in_last`)
+ss     output, latest arrival       -0.01 ps          -384 ps (`scan_out[1]`)
+ff     input setup                  -0.01 ps          -154 ps (`reg_addr[0]`)
+ff     input hold                   0.00 ps           -86 ps (`in_last`)
+ff     output, earliest arrival     -0.01 ps          +136 ps (`scan_out[1]`)
 =====  ===========================  ================  ==========================
 
 A negative difference is a margin or an arrival that the model gives too
-small. Without the derates the ss model would hide up to 0.95 ns of setup
-on the register port, and the ff model would place outputs up to 0.13 ns
+small. Without the derates the ss model would hide up to 0.99 ns of setup
+on the register port, and the ff model would place outputs up to 0.14 ns
 later than they arrive, which hides hold at the parent.
 
 6 Scan
@@ -295,7 +292,7 @@ later than they arrive, which hides hold at the parent.
 
 The block has full scan with eight chains, stitched at layout. Each chain
 stays in one clock, so no chain has a lockup latch. The chains are listed
-below, from the final netlist of the release run of a10a1a2.
+below, from the final netlist of the release run of 3ab88d6.
 
 =======  ==========  ============  ============  =============
 Chain    Clock       Flip-flops    Input         Output
@@ -304,9 +301,9 @@ Chain    Clock       Flip-flops    Input         Output
 1 to 7   `clk_core`  974 each      `scan_in[n]`  `scan_out[n]`
 =======  ==========  ============  ============  =============
 
-The pin `scan_in[0]` drives the scan input of the first flip-flop of
-chain 0 (`u_reg_port/loaded_table[117]`) with no buffer between, which
-sign-off reports as an open item (section 9).
+Each scan input drives a port buffer, which the flow places at the pin
+when it stitches the chains. On `scan_in[3]` to `scan_in[5]` hold repair
+has put a delay cell between the pin and that buffer.
 
 In shift, `scan_en` and `test_mode` are held at 1 and both clocks run at up
 to 20 MHz. `test_mode` forces every clock gate open and routes each reset
@@ -351,16 +348,16 @@ supply shape lies in the notch.
 
 The block's own static drop was judged at ss with 6 mW of full activity
 added to the Liberty power of every SRAM and an ideal source at each of the
-140 strap ends. Sign-off of the release run of a10a1a2 gave the figures
-below, at 139.4 mW in all, of which 101.6 mW are in the SRAMs (9.0 to
+140 strap ends. Sign-off of the release run of 3ab88d6 gave the figures
+below, at 138.3 mW in all, of which 101.6 mW are in the SRAMs (9.0 to
 10.5 mW each). The worst point of both rails lies at the macro of
-`u_sums_1`, at (1845.75 um, 247.93 um).
+`u_sums_1`, at (1845.75 um, 247.13 um).
 
 ======  ======================  ======  ===================================
 Rail    Block drop              Limit   Left to the parent up to the ends
 ======  ======================  ======  ===================================
-`VDD`   0.59% (9.37 mV)         3%      2.41% (38.6 mV)
-`VSS`   0.48% (7.62 mV)         3%      2.52% (40.4 mV)
+`VDD`   0.59% (9.40 mV)         3%      2.41% (38.6 mV)
+`VSS`   0.47% (7.59 mV)         3%      2.53% (40.4 mV)
 ======  ======================  ======  ===================================
 
 The drops of the two levels add, so the parent's grid must hold the drop
@@ -371,40 +368,31 @@ last column, judged at the same conditions.
 =============
 
 The kit gives the SRAM macros a typical view only. The flow and sign-off of
-the release run of a10a1a2 time them at ss and ff with views scaled from the
+the release run of 3ab88d6 time them at ss and ff with views scaled from the
 typical one by the kit's standard-cell delay ratio between that corner and
 typical (1.722 at ss, 0.675 at ff), and the SRAM arcs keep a 10% derate
 each way on top. All figures of this datasheet that include SRAM arcs are
 therefore estimates. In the flow's own timing every binding setup path
 starts at a read port of `u_parents` (Results, section 1), and the
-tightest, 0.205 ns in `aged` at ss, is the hop from port 0 back to the
-address of the same macro. In sign-off the worst path in `aged` at ss runs
-between registers, from the tile controller to the aggregation engine.
+tightest, 0.157 ns in `aged` at ss, is the union-find hop from port 0 into
+`node_q[0][8]`. Sign-off binds on the same hop, with +0.125 ns in `aged`
+at ss.
 
 9 Open items
 ============
 
-The block is not signed off. In sign-off of the release run of a10a1a2
-the slack and clocks checks pass, and the electrical, antenna and mutants
-checks stay open on their rows of the pending list. Setup at ss and the
-clock pin slew at tt, open after the sixth pass, now pass. The items
-below, those of the sign-off run and of the own checks, are still open.
+The block is not signed off. In sign-off of the release run of 3ab88d6
+the slack, clocks, routing, DRC and LVS checks pass, nothing fails under
+the electrical and antenna checks, and the mutants check stays open on its
+row of the pending list. The items below, those of the sign-off run and of
+the own checks, are still open.
 
 ==================================  ==========================================  ==========================================
-Item                                Release run of a10a1a2                      Effect at integration
+Item                                Release run of 3ab88d6                      Effect at integration
 ==================================  ==========================================  ==========================================
-Slew and capacitance                over 1.0 ns on 320 pins at ss and 8 at      internal; no port is affected
-                                    tt, worst 2.444 ns at the port 0 select
-                                    of `u_weights_1`, and over the limit on
-                                    4 `u_weights_1` read pins at every
-                                    corner, worst 162.9 fF against 27.56 fF
-Port buffer                         `scan_in[0]` meets its first scan           the parent's driver of `scan_in[0]`
-                                    flip-flop with no port buffer               sees a flip-flop input (section 6)
-Antenna                             one net into `u_parents` addr1[6], side     internal
-                                    area ratio 18,782 against 13,233 on met3
-Clock skew                          `clk_core` 0.795 ns at ss, against 0.6 ns   internal
-Clock trunk layers                  2,523 runs off met3 and met4 on             internal
-                                    `clk_core` and 58 on `clk_reg`
+Clock skew                          `clk_core` 0.747 ns at ss, against 0.6 ns   internal
+Clock trunk layers                  2,111 runs off met3 and met4 on             internal
+                                    `clk_core` and 47 on `clk_reg`
 Clock trunk rule                    the two clock port stubs keep the default   internal
                                     rule
 Up-pass landing                     0 of 12 bench runs pass; nodes land in      none at the ports; the sign-off
@@ -416,11 +404,24 @@ Accuracy                            largest error of a filled pixel 0.671,      
 Mutation score                      25 of 30, against 26                        none
 ==================================  ==========================================  ==========================================
 
-The worst slew is a `nand2_1` of the port 0 select of `u_weights_1`, whose
-net the router took 729 um on met1. The capacitance misses are port 1 read
-pins on the top edge of the same macro, whose nets run up to 726 um on met1
-along that edge. The antenna net runs 703 um on met3 into the macro pin,
-and the diodes of five antenna rounds do not shorten that run. The ECO
-round of the flow cleared the antenna net and took the slew count from 271
-to 34, but it left the four capacitance pins and added three, so it was
-undone and these items stand on the database of the views.
+The slew, capacitance, port buffer and antenna items of the release run of
+a10a1a2 are closed. Their causes and the changes that closed them are
+given in the run record of the ninth pass, sections 1 and 2:
+
+- The port selection multiplexers of the memories are dissolved into the
+  top level at synthesis, so that their constant requests fold. The worst
+  slew of that run was on the output net of a gate with a constant value,
+  which repair skips.
+- The top edges of the SRAMs lie on the 6.9 um gcell pitch, and the
+  read-data nets on those edges now leave the macros straight up instead of
+  running along them.
+- Repair leaves no wire over 1,000 um and works to 20% under the slew and
+  capacitance limits, to leave room for the load of the antenna diodes that
+  the route adds later.
+- Each scan input gets a port buffer when the chains are stitched.
+
+In this run the worst slew is 0.979 ns at ss, on the pin of an antenna
+diode (`ANTENNA_507`), against 1.0 ns. No pin exceeds its capacitance or
+fanout limit in any mode or corner, every input port meets a buffer, and
+no net breaks an antenna rule. The antenna rounds of the route left no net
+over the ratio after two rounds.

@@ -20,7 +20,7 @@ similarities along the tree path between the two pixels, and with the filled
 flag set. The similarity of each bucket comes from a table that software
 loads.
 
-The block is one flat level, `sawatch_dpu`, of 47,690 standard cells after
+The block is one flat level, `sawatch_dpu`, of 47,270 standard cells after
 synthesis at 32 buckets, against the 36,000 of the plan, with ten SRAM
 macros in the sky130hd kit. It is closed on the
 long-life industrial grade, at ss, 1.60 V and 100 C with a 6% aging derate.
@@ -35,7 +35,7 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  47,690 after synthesis (release 1.0)
+Standard cells                  47,270 (synthesis, release run of 3ab88d6)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -52,24 +52,28 @@ worse at 32 buckets than at 64 (section 6.7).
 
 The plan's 36,000 cells were too few for the units it lists. The design
 needs the cells below at 32 buckets, counted on the hierarchical netlist of
-the synthesis of the release run of a10a1a2 (`make handoff-figures`), with the SRAM wrappers
-and their port multiplexers under "memories". The aggregation engine holds
-two fifths of them, in its pair arithmetic for both passes.
+the synthesis of the release run of 3ab88d6 (`make handoff-figures`).
+Synthesis dissolves the port multiplexers of the memories into the top
+level, so that their constant requests fold, and their cells are counted
+with the top level. "Memories" holds the SRAM wrappers alone. The
+aggregation engine holds two fifths of the cells, in its pair arithmetic
+for both passes.
 
 ==============================  ==========
 Unit                            Cells
 ==============================  ==========
-Aggregation engine              18,628
+Aggregation engine              18,638
 Ingest and prefix sums          7,005
-Edge sort                       6,359
-Tree sequencer                  4,174
+Edge sort                       6,356
+Tree sequencer                  4,017
 Output stage and divider        3,434
-Union-find                      2,499
+Union-find                      2,459
 Register port, `clk_reg` half   2,112
 Register port, `clk_core` half  980
-Memories (wrappers, muxes)      1,974
-Tile control, resets, top       525
-Total                           47,690
+Memories (wrappers)             624
+Top level, port multiplexers    1,485
+Tile control, resets            160
+Total                           47,270
 ==============================  ==========
 
 2 Tile algorithm

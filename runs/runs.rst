@@ -263,10 +263,50 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - router 0 violations
      - 3599.5 x 2399.0
      - release run from a clean checkout, equal to full-12 (final DEF equal apart from its header); SIGNOFF OPEN, 25 passed; open mutants, antenna, electrical; own checks clock-checks and landing miss as listed
+   * - grt-tops
+     - a10a1a2
+     - 32
+     - global route (scratch)
+     - --
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - macro tops 0.8, 0.0 and 6.1 um above the 6.9 um gcell pitch on the release 1.0 clock-tree database: 49.3, 29.5 and 30.7 mm on the macro nets; tops on the pitch taken into the flow (450d2e7); ninth-pass record
+   * - full-13
+     - 46997ab
+     - 32
+     - detailed route
+     - -0.291 (flow SDC, global route); -0.136 (aged, sign-off of the routed design before the ECO round)
+     - -0.24
+     - +0.088 (flow SDC, extracted)
+     - 0
+     - 3599.5 x 2399.0
+     - ninth pass with a 500 um wire limit; 3 slew and 0 capacitance misses before the ECO round, which stopped on GRT-0029 and ended the step; the 500 um limit cost the similarity paths their setup; wire limit to 1,000 um (86e64d3), ECO round made safe (1b34758)
+   * - full-14
+     - 1b34758
+     - 32
+     - routed, sign-off
+     - +0.125 (aged, sign-off)
+     - 0.0
+     - +0.072; met in every mode
+     - 0
+     - 3599.5 x 2399.0
+     - ninth pass; no slew, capacitance or antenna miss before the ECO round, which did not run; SIGNOFF FAIL only on the stale antenna and electrical pending rows; mutants open
+   * - release 1.1
+     - 3ab88d6
+     - 32
+     - routed, sign-off
+     - +0.125 (aged, sign-off)
+     - 0.0
+     - +0.072; met in every mode
+     - 0
+     - 3599.5 x 2399.0
+     - release run from a clean checkout, equal to full-14 (final DEF equal byte for byte); SIGNOFF OPEN, 27 passed; open mutants; own checks clock-checks and landing miss as listed
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
 freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
-release run), the eighth (placement density, and release 1.0), the first to fourth full passes (the fourth record
+release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.

@@ -12,48 +12,49 @@ the long-life grade (ss, 1.60 V, 100 C, 6% aging derate).
 ![Routed design](doc/layout_routed.png)
 
 The picture shows the metal of the routed design (met1 to met5) from the
-GDS of the release run of a10a1a2, drawn by `scripts/gds_picture.py`.
+GDS of the release run of 3ab88d6, drawn by `scripts/gds_picture.py`.
 The empty corner is the notch.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is the release run of
-a10a1a2 (section Release 1.0), with its open items listed. The RTL is
-frozen with the changes recorded after the freeze (specification, section
-5.3 and 9.1), and the outline is frozen (section 7.1).
+The design is **not signed off**. Release 1.1 is the release run of
+3ab88d6 (section Release 1.1). Its sign-off verdict is SIGNOFF OPEN with one
+open sign-off item, the mutation score, and the own checks below miss as
+listed. The RTL is frozen with the changes recorded after the freeze
+(specification, section 5.3 and 9.1), and the outline is frozen (section
+7.1).
 
-The eighth pass lowered the placement density from 0.60 to 0.38. The
-standard cells take 14% of the free core, and at 0.60 the clock tree's gate
-copies, delay stages and hold buffers had filled the line buffer of
-`u_ingest` to 95% of its area, where the router detoured the nets that
-missed setup and slew in the sixth pass. At 0.38 no 50 um bin passes 0.78
-after the tree, setup closes in every mode and the clock-pin slew at
-typical passes (runs/2026-12-24-eighth-pass.rst).
+The ninth pass closed the electrical and antenna misses of release 1.0 at
+their causes (runs/2026-12-24-ninth-pass.rst). The SRAM top edges now lie
+on the 6.9 um gcell pitch, so global route no longer runs the top-edge
+read-data nets along the macro edge. The port selection multiplexers are
+dissolved into the top level at synthesis, so their constant requests fold
+and no constant gate drives a long net. Repair leaves no wire over 1,000 um
+and works 20% under the slew and capacitance limits, so the antenna diodes
+no longer push routed nets over the slew limit. Each scan input has a port
+buffer. The routed design had no slew, capacitance or antenna miss before
+its ECO round, which therefore did not run.
 
-Sign-off of the release run gives SIGNOFF OPEN. Routing, LVS, DRC,
-parasitics, IR drop, the RTL match, gate-level simulation, setup and hold
-in every mode, clocks and port skew pass. What fails stands in
+Sign-off of the release run passes routing, LVS, DRC, antenna, parasitics,
+IR drop, the RTL match, gate-level simulation, setup and hold in every
+mode, clocks, port skew and electrical. What fails stands in
 `signoff/pending` with its figure and cause:
 
-| Open item | Figure (release run of a10a1a2) | Cause |
+| Open item | Figure (release run of 3ab88d6) | Cause |
 |---|---|---|
-| Electrical: slew | 320 pins over 1.0 ns at ss, 8 at tt, worst 2.444 ns | a `nand2_1` of the port-0 select of `u_weights_1` drives 745 um, routed on met1; the ECO round's repair was undone |
-| Electrical: capacitance | 4 SRAM read-data pins, worst 162.9 fF against 27.56 fF (`u_weights_1` `dout1[21]`) | the router took the net 726 um on met1 along the macro's top edge to a buffer 84 um away |
-| Electrical: port buffer | `scan_in[0]` meets its first scan flip-flop directly | port buffers are inserted before the scan chains are stitched |
-| Antenna | 1 net, ratio 18,782 against 13,233 on met3 | a 703 um met3 run into `u_parents` `addr1[6]`; diodes do not shorten it |
 | Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
-| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.795 ns at ss (open), 0.429 at tt, 0.297 at ff | `make clock-checks` |
-| Clock trunk rule and layers (own check) | port stubs on the default rule; 2,523 runs off met3 and met4 | short met1 and met2 jogs at the wide met3 vias |
+| Clock skew (own check) | 0.747 ns at ss against 0.6; 0.376 at tt, 0.253 at ff | the tree from planned taps leaves the union-find leaves 0.75 ns ahead of the line buffer's at ss |
+| Clock trunk rule and layers (own check) | port stubs on the default rule; 2,111 and 47 runs off met3 and met4 | short met1 and met2 jogs at the wide met3 vias |
 | Up-pass landing (own check) | 11 to 46 cycles against 8 | the engine's order-list queue |
 | Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
 
 ## Targets and results
 
-The routed figures come from the release run of a10a1a2 (its sign-off run
-and the own checks of the same database); the others from the targets named in the
-last column. SRAM timing rests on the macros' typical Liberty scaled to ss
-and ff by the kit's cell ratio, with a 10% derate on top, and is an
-estimate.
+The routed figures come from the release run of 3ab88d6 (its sign-off run
+and the own checks of the same database); the others from the targets
+named in the last column. SRAM timing rests on the macros' typical Liberty
+scaled to ss and ff by the kit's cell ratio, with a 10% derate on top, and
+is an estimate.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -61,24 +62,24 @@ estimate.
 | Worst tile (chain tree) | stated in the specification | 13,597 cycles at 64 buckets | bench run `+test=adversarial` |
 | Accuracy of filled pixels | within 0.25 of the exact filter, median 1/16 | missed: max 0.671, largest tile median 0.242 (open) | `model/format_study.txt` |
 | Up-pass landing | within 8 cycles of the order-list read | 11 to 46 cycles, 0 of 12 runs pass (open); 8 cycles from the queue for the last child of a group | `make landing` |
-| Cells | about 36,000 planned | 47,690 after synthesis at `BUCKETS` = 32, which the design needs (specification, section 1) | sign-off `size` |
+| Cells | about 36,000 planned | 47,270 after synthesis at `BUCKETS` = 32, which the design needs (specification, section 1) | sign-off `size` |
 | Outline (frozen) | 3:2 box without the northeast 0.4 W x 0.5 H, 46% | W 3599.5 um, H 2399.04 um (8,635,344 um2), notch from x 2159.7 um, y 1199.52 um | `make check-floorplan`, sign-off `goals` |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | `make mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.4% branches | `make coverage` |
 | Four-state check after reset | no unknown control output | passed on the RTL and on the final netlist | `make fourstate`, `make fourstate-final` |
 | Scan | 8 chains, shift through each | 320 + 7 x 974 flops; shift passed on the final netlist | `make scan-shift` |
-| Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6; antenna 1 net over (open) | sign-off `routing`, `antenna` |
-| Setup at ss, routed | 0 ns | +0.142 ns `aged`, +0.407 ns `func`; `shift` +8.25 ns; +2.67 ns `aged` at tt | sign-off `slack` |
-| Hold, routed | 0 ns | met in every mode, +0.077 ns at ff | sign-off `slack` |
-| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | slew over on 320 pins at ss (worst 2.444 ns), capacitance over on 4 SRAM read-data pins (worst 162.9 fF), `scan_in[0]` without a port buffer (open) | sign-off `electrical` |
-| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.795 ns at ss (open), 0.429 at tt, 0.297 at ff | `make clock-checks` |
-| Clock insertion | 3.5 ns | clk_core 3.289 ns, clk_reg 1.336 ns at ss; 1.878 and 0.777 at tt | `make clock-checks` |
-| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.531 ns at ss, 0.363 at tt, 0.289 at ff; clock pins 137 ps at typical | `make clock-checks`, sign-off `clocks` |
-| Port-register skew | 0.5 ns from the mean (with macros) | 0.232 ns (clk_core), 0.340 ns (clk_reg, limit 1.2) | sign-off `clocks` |
-| Clock trunk | met3 and met4, double width and spacing | rule on 1,289 of 1,290 and 7 of 8 trunk nets (the port stubs keep the default rule); 2,523 and 58 runs off met3 and met4 (open) | `make clock-checks` |
+| Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6; no antenna violation | sign-off `routing`, `antenna` |
+| Setup at ss, routed | 0 ns | +0.125 ns `aged`, +0.371 ns `func`; `shift` +8.13 ns; +2.78 ns `aged` at tt | sign-off `slack` |
+| Hold, routed | 0 ns | met in every mode, +0.072 ns at ff | sign-off `slack` |
+| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | no slew, capacitance or fanout miss in any mode or corner; every port buffered | sign-off `electrical` |
+| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.747 ns at ss (open), 0.376 at tt, 0.253 at ff | `make clock-checks` |
+| Clock insertion | 3.5 ns | clk_core 3.239 ns, clk_reg 1.358 ns at ss; 1.818 and 0.792 at tt | `make clock-checks` |
+| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.499 ns at ss, 0.344 at tt, 0.275 at ff; clock pins 139.6 ps at typical | `make clock-checks`, sign-off `clocks` |
+| Port-register skew | 0.5 ns from the mean (with macros) | 0.361 ns (clk_core), 0.316 ns (clk_reg, limit 1.2) | sign-off `clocks` |
+| Clock trunk | met3 and met4, double width and spacing | rule on 976 of 977 and 8 of 9 trunk nets (the port stubs keep the default rule); 2,111 and 47 runs off met3 and met4 (open) | `make clock-checks` |
 | Aged derate | 6% on data-path cells | 1.0600 on data cells, 1.0000 on clock cells | `make clock-checks` |
 | Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed in the release run | sign-off checks of those names |
-| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.48% on VSS, at 139.4 mW | sign-off `ir`, `power` |
+| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.47% on VSS, at 138.3 mW | sign-off `ir`, `power` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | sign-off `lvs` |
 | DRC | kit deck, no marker | passed, 3 of 3 items | sign-off `drc` |
 
@@ -133,17 +134,19 @@ inputs changed.
 | `doc/` | specification, interface, design review, integration datasheet and results |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a10a1a2, built by one `make signoff JOBS=14` from a
-clean checkout with an empty home folder (the release run of a10a1a2,
-runs/2026-12-24-eighth-pass.rst, runs/signoff.csv and the report
-excerpts in runs/2026-12-24-release-excerpts.txt). Its
-sign-off verdict is SIGNOFF OPEN, so the block is **not signed off**, and
-`signoff run --release` was not run. The items that are open are those of
-the table in section Status, as `signoff/pending` lists them. The hand-off
-views of `make views`, their comparisons (`make views-compare`) and the
-figures of the integration datasheet and the results document come from
-that run's database. Later commits change documents, run records, the
-wording of one pending row and the figure scripts, and nothing that the
-flow reads.
+Release 1.1 is commit 3ab88d6, built by one `make signoff JOBS=14` from a
+clean checkout with an empty home folder (the release run of 3ab88d6,
+runs/2026-12-24-ninth-pass.rst, runs/signoff.csv and the report excerpts in
+runs/2026-12-24-release-1.1-excerpts.txt). Its sign-off verdict is SIGNOFF
+OPEN, so the block is **not signed off**, and `signoff run --release` was
+not run. The items that are open are those of the table in section Status,
+as `signoff/pending` lists them. The hand-off views of `make views`, their
+comparisons (`make views-compare`) and the figures of the integration
+datasheet and the results document come from the database of the run of
+1b34758, whose flow inputs equal those of 3ab88d6 and whose final DEF is
+the same byte for byte. Later commits change run records, documents and one
+comment of a flow script, and nothing that the flow produces.
+
+Release 1.0 was commit a10a1a2 (runs/2026-12-24-eighth-pass.rst).
