@@ -403,10 +403,7 @@ foreach port {clk_core clk_reg} {
   lappend pending [[$block findBTerm $port] getNet]
 }
 
-# The port nets, the stubs from each clock pin to its first buffer, keep the
-# default rule. With the rule (0.6 um on met3) from a pin 0.3 um wide, the
-# router left the clk_reg stub without its met3 segment, an open port, and
-# two spacing markers at the clk_core pin against the notch's obstructions.
+# Port stubs included
 set trunk_nets 0
 set leaf_nets  0
 set port_nets  0
@@ -434,13 +431,14 @@ while {[llength $pending]} {
     }
   }
 
-  if {[llength [$net getBTerms]]} {
-    incr port_nets
-  } elseif {$sinks == 0} {
+  if {$sinks == 0} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_nets
+    if {[llength [$net getBTerms]]} {
+      incr port_nets
+    }
   } else {
     incr leaf_nets
   }
 }
-utl::info FLW 926 "Trunk rule on $trunk_nets clock nets; $leaf_nets leaf nets and $port_nets port nets left on the default rule"
+utl::info FLW 926 "Trunk rule on $trunk_nets clock nets, $port_nets of them port nets; $leaf_nets leaf nets left on the default rule"

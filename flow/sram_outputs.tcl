@@ -155,9 +155,13 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # The address pins of parents end the union-find hop, which has no time
-    # for another stage.
-    if {[$inst getName] eq "u_parents/u_macro" && [string match addr* [[$iterm getMTerm] getName]]} {
+    # The port 0 address pins of parents end the union-find hop, which has no
+    # time for another stage (+0.16 ns in aged at ss in release 1.1). Port 1
+    # had 1.16 ns to spare there, and its address pins face away from the
+    # logic: unbuffered, their nets ran 700 um from a repair buffer to the pin
+    # and broke the antenna rule on met3 in the tenth pass. They get the
+    # buffer at the pin like any other input.
+    if {[$inst getName] eq "u_parents/u_macro" && [string match addr0* [[$iterm getMTerm] getName]]} {
       continue
     }
     set driver ""

@@ -44,8 +44,7 @@ while {[llength $pending]} {
     }
   }
 
-  # The port nets keep the default rule, as in clock_tree.tcl
-  if {$sinks == 0 && ![llength [$net getBTerms]] && [$net getNonDefaultRule] eq "NULL"} {
+  if {$sinks == 0 && [$net getNonDefaultRule] eq "NULL"} {
     $net setNonDefaultRule $rule
     incr restored
   }
