@@ -5,7 +5,10 @@
 # before the ECO round (ECO_DB=5_2_eco_before.odb, ECO_TAG=before) and on
 # its result (5_2_eco_after.odb, after). It extracts the design at both
 # corners with the kit's extraction rules, maximum for slow and minimum for
-# fast as sign-off extracts, writes 5_2_eco_TAG_CORNER.spef, times the
+# fast, with the rules' wire resistance and not the LEF's, as sign-off
+# extracts (with the LEF's, the release run of c9f8359 read +0.284 ns on a
+# long path that sign-off read at -0.006 ns), writes
+# 5_2_eco_TAG_CORNER.spef, times the
 # design in the flow SDC and logs the worst setup and hold slack at each
 # corner and the count of slew and capacitance violations (FLW 980, 981).
 # The number of figures that miss goes to 5_2_eco_TAG.misses, and the
@@ -27,7 +30,7 @@ set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 foreach {corner kind} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules.$kind.calibre -lef_res
+  extract_parasitics -ext_model_file $rules.$kind.calibre
   write_spef $results/5_2_eco_${tag}_$corner.spef
 }
 foreach corner {slow fast} {

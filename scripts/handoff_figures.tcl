@@ -27,7 +27,7 @@ set step [setting FIGURES_STEP]
 if {$step eq "extract"} {
   read_db [setting FIGURES_DB]
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre -lef_res
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
   write_spef [setting FIGURES_SPEF]
   exit 0
 }

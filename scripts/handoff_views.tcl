@@ -25,7 +25,7 @@ if {$step eq "extract"} {
 
   define_process_corner -ext_model_index 0 X
   foreach {corner kind} [setting VIEWS_EXTRACTION] {
-    extract_parasitics -ext_model_file $rules.$kind.calibre -lef_res
+    extract_parasitics -ext_model_file $rules.$kind.calibre
     write_spef $out/${design}_$corner.spef
     puts "VIEWS  SPEF $corner from the $kind rules"
   }
