@@ -333,10 +333,40 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 0
      - 3599.5 x 2399.0
      - tenth pass, release run of ffe3141 (port stubs on the trunk rule); trunk rule passes; SIGNOFF FAIL on antenna (two 700 um parents address nets on met3); change taken back, release 1.1 stands
+   * - trunk-alone
+     - 3ab88d6
+     - 32
+     - detailed route (scratch)
+     - --
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - eleventh pass; the 933 trunk nets of the release 1.1 global route routed with no other signal net: 1,607 runs off met3 and met4 against 1,793 in the release route, so other nets are not the cause; not taken
+   * - full-16
+     - c9f8359
+     - 32
+     - routed, sign-off
+     - -0.006 (aged, sign-off)
+     - -0.006
+     - +0.068; met in every mode
+     - 0
+     - 3599.5 x 2399.0
+     - eleventh pass, release run of c9f8359 (port stubs on the trunk rule, buffers at the port 1 address pins of parents); trunk rule and antenna pass; SIGNOFF FAIL on one setup endpoint (-0.006 ns), which an extraction with the LEF wire resistance, as the ECO round used, reads at +0.284 ns
+   * - release 1.2
+     - 61e4876
+     - 32
+     - routed, sign-off
+     - +0.109 (aged, sign-off)
+     - 0.0
+     - +0.068; met in every mode
+     - 0
+     - 3599.5 x 2399.0
+     - release run from a clean checkout; the ECO round, extracted as sign-off extracts, repaired one slew and one setup miss; SIGNOFF OPEN, 27 passed; open mutants; own checks clock-checks (skew, trunk layers) and landing miss as listed
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
 freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
-release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the first to fourth full passes (the fourth record
+release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.
