@@ -35,7 +35,7 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  47,270 (synthesis, release run of 3ab88d6)
+Standard cells                  47,270 (synthesis, release run of 61e4876)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -52,7 +52,7 @@ worse at 32 buckets than at 64 (section 6.7).
 
 The plan's 36,000 cells were too few for the units it lists. The design
 needs the cells below at 32 buckets, counted on the hierarchical netlist of
-the synthesis of the release run of 3ab88d6 (`make handoff-figures`).
+the synthesis of the release run of 61e4876 (`make handoff-figures`).
 Synthesis dissolves the port multiplexers of the memories into the top
 level, so that their constant requests fold, and their cells are counted
 with the top level. "Memories" holds the SRAM wrappers alone. The

@@ -12,55 +12,52 @@ the long-life grade (ss, 1.60 V, 100 C, 6% aging derate).
 ![Routed design](doc/layout_routed.png)
 
 The picture shows the metal of the routed design (met1 to met5) from the
-GDS of the release run of 3ab88d6, drawn by `scripts/gds_picture.py`.
+GDS of the release run of 61e4876, drawn by `scripts/gds_picture.py`.
 The empty corner is the notch.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is the release run of
-3ab88d6 (section Release 1.1). Its sign-off verdict is SIGNOFF OPEN with one
+The design is **not signed off**. Release 1.2 is the release run of
+61e4876 (section Release 1.2). Its sign-off verdict is SIGNOFF OPEN with one
 open sign-off item, the mutation score, and the own checks below miss as
 listed. The RTL is frozen with the changes recorded after the freeze
 (specification, section 5.3 and 9.1), and the outline is frozen (section
 7.1).
 
-The ninth pass closed the electrical and antenna misses of release 1.0 at
-their causes (runs/2026-12-24-ninth-pass.rst). The SRAM top edges now lie
-on the 6.9 um gcell pitch, so global route no longer runs the top-edge
-read-data nets along the macro edge. The port selection multiplexers are
-dissolved into the top level at synthesis, so their constant requests fold
-and no constant gate drives a long net. Repair leaves no wire over 1,000 um
-and works 20% under the slew and capacitance limits, so the antenna diodes
-no longer push routed nets over the slew limit. Each scan input has a port
-buffer. The routed design had no slew, capacitance or antenna miss before
-its ECO round, which therefore did not run.
+The eleventh pass (runs/2026-12-25-eleventh-pass.rst) put the clock port
+stubs on the trunk rule again, now with a buffer at each port 1 address pin
+of `parents`. Those pins had been left unbuffered for the union-find hop,
+which only port 0 needs, and in the tenth pass their 700 um nets broke the
+antenna rule on met3. The trunk-rule check now passes for both clocks. The
+release run of that change failed sign-off by 6 ps of setup on one long
+path, which the ECO round had judged with the LEF's wire resistance. The
+round now extracts as sign-off does, and in release 1.2 it repaired that
+path and one slew miss and was kept. A third attempt on the trunk layers
+routed the trunk alone on an empty die and kept 90% of the runs off met3
+and met4, so other nets are not their cause.
 
-The tenth pass (runs/2026-12-25-tenth-pass.rst) put the clock port stubs
-on the trunk rule, and its release run of ffe3141 passed the trunk-rule
-check with LVS and DRC clean. Its route took the two port 1 address nets of
-`parents`, about 700 um each with no buffer, onto met3, where they broke the
-antenna rule, so the change was taken back and release 1.1 stands. Those
-two nets passed on met1 in release 1.1, and the router's choice of layer is
-not controlled, so their antenna margin is thin in any later run. Two
-attempts to keep the trunk drops on met3 and met4 and one post-route skew
-repair were tried on scratch routes; none is in the flow.
+The ninth pass (runs/2026-12-24-ninth-pass.rst) closed the electrical and
+antenna misses of release 1.0 at their causes: the SRAM top edges lie on
+the 6.9 um gcell pitch, the port selection multiplexers are dissolved at
+synthesis, repair leaves no wire over 1,000 um and works 20% under the slew
+and capacitance limits, and each scan input has a port buffer.
 
 Sign-off of the release run passes routing, LVS, DRC, antenna, parasitics,
 IR drop, the RTL match, gate-level simulation, setup and hold in every
 mode, clocks, port skew and electrical. What fails stands in
 `signoff/pending` with its figure and cause:
 
-| Open item | Figure (release run of 3ab88d6) | Cause |
+| Open item | Figure (release run of 61e4876) | Cause |
 |---|---|---|
 | Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
-| Clock skew (own check) | 0.747 ns at ss against 0.6; 0.376 at tt, 0.253 at ff | the tree from planned taps leaves the union-find leaves 0.75 ns ahead of the line buffer's at ss |
-| Clock trunk rule and layers (own check) | port stubs on the default rule; 2,111 and 47 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track of the wide rule; the stub rule was taken back with the antenna miss of its run |
+| Clock skew (own check) | 0.764 ns at ss against 0.6; 0.402 at tt, 0.277 at ff | with the tree from planned taps the earliest sinks (edge sort) arrive 0.76 ns ahead of the latest (the order read-data registers) at ss, after six approaches |
+| Clock trunk layers (own check) | 1,939 and 35 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
 | Up-pass landing (own check) | 11 to 46 cycles against 8 | the engine's order-list queue |
 | Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
 
 ## Targets and results
 
-The routed figures come from the release run of 3ab88d6 (its sign-off run
+The routed figures come from the release run of 61e4876 (its sign-off run
 and the own checks of the same database); the others from the targets
 named in the last column. SRAM timing rests on the macros' typical Liberty
 scaled to ss and ff by the kit's cell ratio, with a 10% derate on top, and
@@ -79,17 +76,17 @@ is an estimate.
 | Four-state check after reset | no unknown control output | passed on the RTL and on the final netlist | `make fourstate`, `make fourstate-final` |
 | Scan | 8 chains, shift through each | 320 + 7 x 974 flops; shift passed on the final netlist | `make scan-shift` |
 | Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6; no antenna violation | sign-off `routing`, `antenna` |
-| Setup at ss, routed | 0 ns | +0.125 ns `aged`, +0.371 ns `func`; `shift` +8.13 ns; +2.78 ns `aged` at tt | sign-off `slack` |
-| Hold, routed | 0 ns | met in every mode, +0.072 ns at ff | sign-off `slack` |
+| Setup at ss, routed | 0 ns | +0.109 ns `aged`, +0.402 ns `func`; `shift` +8.18 ns; +2.88 ns `aged` at tt | sign-off `slack` |
+| Hold, routed | 0 ns | met in every mode, +0.068 ns at ff | sign-off `slack` |
 | Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | no slew, capacitance or fanout miss in any mode or corner; every port buffered | sign-off `electrical` |
-| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.747 ns at ss (open), 0.376 at tt, 0.253 at ff | `make clock-checks` |
-| Clock insertion | 3.5 ns | clk_core 3.239 ns, clk_reg 1.358 ns at ss; 1.818 and 0.792 at tt | `make clock-checks` |
-| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.499 ns at ss, 0.344 at tt, 0.275 at ff; clock pins 139.6 ps at typical | `make clock-checks`, sign-off `clocks` |
-| Port-register skew | 0.5 ns from the mean (with macros) | 0.361 ns (clk_core), 0.316 ns (clk_reg, limit 1.2) | sign-off `clocks` |
-| Clock trunk | met3 and met4, double width and spacing | rule on 976 of 977 and 8 of 9 trunk nets (the port stubs keep the default rule); 2,111 and 47 runs off met3 and met4 (open) | `make clock-checks` |
+| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.764 ns at ss (open), 0.402 at tt, 0.277 at ff | `make clock-checks` |
+| Clock insertion | 3.5 ns | clk_core 3.225 ns, clk_reg 1.351 ns at ss; 1.833 and 0.788 at tt | `make clock-checks` |
+| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.478 ns at ss, 0.335 at tt, 0.272 at ff; clock pins 136.7 ps at typical | `make clock-checks`, sign-off `clocks` |
+| Port-register skew | 0.5 ns from the mean (with macros) | 0.263 ns (clk_core), 0.326 ns (clk_reg, limit 1.2) | sign-off `clocks` |
+| Clock trunk | met3 and met4, double width and spacing | rule on 820 of 820 and 8 of 8 trunk nets, port stubs included; 1,939 and 35 runs off met3 and met4 (open) | `make clock-checks` |
 | Aged derate | 6% on data-path cells | 1.0600 on data cells, 1.0000 on clock cells | `make clock-checks` |
 | Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed in the release run | sign-off checks of those names |
-| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.47% on VSS, at 138.3 mW | sign-off `ir`, `power` |
+| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.47% on VSS, at 137.7 mW | sign-off `ir`, `power` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | sign-off `lvs` |
 | DRC | kit deck, no marker | passed, 3 of 3 items | sign-off `drc` |
 
@@ -144,19 +141,19 @@ inputs changed.
 | `doc/` | specification, interface, design review, integration datasheet and results |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 3ab88d6, built by one `make signoff JOBS=14` from a
-clean checkout with an empty home folder (the release run of 3ab88d6,
-runs/2026-12-24-ninth-pass.rst, runs/signoff.csv and the report excerpts in
-runs/2026-12-24-release-1.1-excerpts.txt). Its sign-off verdict is SIGNOFF
-OPEN, so the block is **not signed off**, and `signoff run --release` was
-not run. The items that are open are those of the table in section Status,
-as `signoff/pending` lists them. The hand-off views of `make views`, their
-comparisons (`make views-compare`) and the figures of the integration
-datasheet and the results document come from the database of the run of
-1b34758, whose flow inputs equal those of 3ab88d6 and whose final DEF is
-the same byte for byte. Later commits change run records, documents and one
-comment of a flow script, and nothing that the flow produces.
+Release 1.2 is commit 61e4876, built by one `make signoff JOBS=14` from a
+clean checkout with an empty home folder (the release run of 61e4876,
+runs/2026-12-25-eleventh-pass.rst, runs/signoff.csv and the report excerpts
+in runs/2026-12-25-release-1.2-excerpts.txt). Its sign-off verdict is
+SIGNOFF OPEN, so the block is **not signed off**, and `signoff run
+--release` was not run. The items that are open are those of the table in
+section Status, as `signoff/pending` lists them. The hand-off views of
+`make views`, their comparisons (`make views-compare`) and the figures of
+the integration datasheet and the results document come from the build of
+that run. Later commits change run records, documents and the README, and
+nothing that the flow produces.
 
-Release 1.0 was commit a10a1a2 (runs/2026-12-24-eighth-pass.rst).
+Release 1.1 was commit 3ab88d6 (runs/2026-12-24-ninth-pass.rst), and
+release 1.0 commit a10a1a2 (runs/2026-12-24-eighth-pass.rst).
