@@ -212,7 +212,22 @@ handoff-figures``.
   The tt corner and the ``shift`` mode are left to sign-off.
 - The trial of section 1 did not run its second session, and the wire
   encoding of section 1 lives in scratch files only.
-- The own clock check still extracts the ss corner with the platform's
-  pattern rules (``rcx_patterns.rules``) for its skew and insertion
-  figures, not with sign-off's rules. Whether that moves the skew figure
-  was not measured.
+- The own clock check extracts once, with the platform's pattern rules
+  (``rcx_patterns.rules``), and times every corner on that extraction.
+  Sign-off extracts each corner with the kit's rules (maximum, nominal,
+  minimum). The check's script was run again by hand on the final
+  database of release 1.2 with SPEFs extracted in that way (scratch, not
+  in the flow):
+
+  ========  ===================  ===================  ======================
+  Corner    Skew, check's SPEF   Skew, kit's rules    Insertion, kit's rules
+  ========  ===================  ===================  ======================
+  ss        0.764 ns             0.738 ns             3.309 ns
+  tt        0.402 ns             0.405 ns             1.862 ns
+  ff        0.277 ns             0.279 ns             1.253 ns
+  ========  ===================  ===================  ======================
+
+  The skew misses either way. The insertion at ss is 0.084 ns later with
+  the kit's maximum rules (3.309 against 3.225 ns), which is closer to
+  the limit of 3.5 ns than the check reports. The check itself is
+  unchanged.
