@@ -561,9 +561,11 @@ module aggregation #(
         result <= acc_next;
     end
 
-    // A group sum is written straight from the adder, beside the result
-    // register, to meet the landing limit of the upward pass. Downward
-    // results are written from the result register one cycle after the loop.
+    // Upward, every child writes the sum of its group so far to its parent's
+    // word, straight from the adder and beside the result register, so that
+    // each contribution lands 8 cycles after its own decision; the closing
+    // child's write carries the whole group sum. Downward results are written
+    // from the result register one cycle after the loop.
     stage_t              last;
     logic                last_valid;
 
@@ -588,7 +590,7 @@ module aggregation #(
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
-            group_write[b]  = upward & loop_valid & loop.first & (loop.parent[0] == 1'(b));
+            group_write[b]  = upward & loop_valid & (loop.parent[0] == 1'(b));
             result_write[b] = ~upward & last_valid & (last.node[0] == 1'(b));
             result_pop[b]   = upward & ~group_write[b] & (result_count[b] != 0);
         end

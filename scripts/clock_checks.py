@@ -136,12 +136,14 @@ def main():
         print("CLOCK CHECKS FAIL")
         return 1
 
-    spef = args.work / f"{database.stem}.spef"
-    spef.unlink(missing_ok=True)
+    # One SPEF a corner, extracted by the first session of that corner
+    spef = {corner: args.work / f"{database.stem}_{corner}.spef" for corner in args.corners}
+    for path in spef.values():
+        path.unlink(missing_ok=True)
+    args.work.joinpath(f"{database.stem}.spef").unlink(missing_ok=True)
     common = {
         "CLOCK_DB": database,
         "CLOCK_SRAM_VIEWS": args.sram_views.resolve(),
-        "CLOCK_SPEF": spef,
         "CLOCK_SKEW_LIMIT": args.skew_limit,
         "CLOCK_INSERTION_LIMIT": args.insertion_limit,
         "CLOCK_SLEW_LIMIT": args.slew_limit,
@@ -152,14 +154,19 @@ def main():
     aged_paths.unlink(missing_ok=True)
 
     # The slow functional session runs first, because on a routed database it
-    # extracts the SPEF that every later session reads.
-    sessions = [(f"func_{SLOW}", dict(common, CLOCK_CORNER=SLOW, CLOCK_SDC=args.sdc,
+    # extracts the slow SPEF that the aged session reads too. The other
+    # corners extract their own.
+    if SLOW not in args.corners:
+        print(f"FAIL  evaluation {'':27s} the corners leave out {SLOW}")
+        print("CLOCK CHECKS FAIL")
+        return 1
+    sessions = [(f"func_{SLOW}", dict(common, CLOCK_CORNER=SLOW, CLOCK_SDC=args.sdc, CLOCK_SPEF=spef[SLOW],
                                       CLOCK_CHECKS="tree trunk", CLOCK_PATHS=func_paths))]
     for corner in args.corners:
         if corner != SLOW:
             sessions.append((f"func_{corner}", dict(common, CLOCK_CORNER=corner, CLOCK_SDC=args.sdc,
-                                                    CLOCK_CHECKS="tree")))
-    sessions.append((f"aged_{SLOW}", dict(common, CLOCK_CORNER=SLOW, CLOCK_SDC=args.aged_sdc,
+                                                    CLOCK_SPEF=spef[corner], CLOCK_CHECKS="tree")))
+    sessions.append((f"aged_{SLOW}", dict(common, CLOCK_CORNER=SLOW, CLOCK_SDC=args.aged_sdc, CLOCK_SPEF=spef[SLOW],
                                           CLOCK_CHECKS="none", CLOCK_PATHS=aged_paths)))
 
     started = time.time()

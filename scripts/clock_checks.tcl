@@ -253,22 +253,31 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# One extraction serves every corner: the SPEF is written where CLOCK_SPEF
-# points and read from there by the later sessions.
+# Each corner is extracted with the kit's extraction rules of its own
+# process corner, as sign-off extracts: max at ss, nom at tt, min at ff. The
+# SPEF is written where CLOCK_SPEF points and read from there by a later
+# session of the same corner.
 set timed [expr {"tree" in $checks || $paths_report ne ""}]
 if {!$timed} {
   set parasitics "none, as no delay is measured"
 } elseif {$spef ne "" && [file exists $spef]} {
   set parasitics "SPEF [file tail $spef]"
 } elseif {$routed} {
+  switch -glob -- $corner {
+    ss_* {set kind max}
+    tt_* {set kind nom}
+    ff_* {set kind min}
+    default {error "no extraction rules for corner $corner"}
+  }
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$kind.calibre
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   if {$spef eq ""} {
     file mkdir build/clock
-    set spef build/clock/[file rootname [file tail $database]].spef
+    set spef build/clock/[file rootname [file tail $database]]_$corner.spef
   }
   write_spef $spef
-  set parasitics "OpenRCX extraction (rcx_patterns.rules)"
+  set parasitics "OpenRCX extraction ([file tail $rules])"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
   set parasitics "placement estimate (estimate_parasitics -placement)"

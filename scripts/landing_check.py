@@ -116,10 +116,13 @@ def simulate(binary, plusargs, period, out, timeout):
         log.write(" ".join(command) + "\n" + output)
 
     lines = [line.strip() for line in output.splitlines() if line.strip()]
-    summary = next((line for line in reversed(lines) if line.startswith("UPWARD LANDING")), None)
+    summary = next((line for line in reversed(lines) if line.startswith("UPWARD LANDING") and not line.startswith("UPWARD LANDING FROM DECISION")), None)
+    decision = next((line for line in reversed(lines) if line.startswith("UPWARD LANDING FROM DECISION")), None)
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if problem is None and summary is None:
         problem = "no UPWARD LANDING line"
+    if problem is None and decision is None:
+        problem = "no UPWARD LANDING FROM DECISION line"
     if problem is None and (not verdicts or verdicts[-1] != "BENCH PASS"):
         problem = verdicts[-1] if verdicts else "no BENCH verdict"
     if problem is None and any(line.startswith("%Error") or "Assertion failed" in line for line in lines):
@@ -129,7 +132,7 @@ def simulate(binary, plusargs, period, out, timeout):
     if summary:
         found = re.search(r"(\d+) over the limit", summary)
         misses = int(found.group(1)) if found else None
-    return {"name": name, "passed": problem is None, "problem": problem, "summary": summary,
+    return {"name": name, "passed": problem is None, "problem": problem, "summary": summary, "decision": decision,
             "misses": misses, "seconds": time.time() - started, "log": log_path}
 
 
@@ -164,6 +167,7 @@ def main():
         problem = "" if result["passed"] else ", %s" % result["problem"]
         print("%-*s  %s  %s  misses %s (%.0f s%s)"
               % (width, result["name"], verdict, summary, misses, result["seconds"], problem))
+        print("%-*s        %s" % (width, "", result["decision"] or "no UPWARD LANDING FROM DECISION line"))
 
     passed = sum(result["passed"] for result in results)
     print("landing: %d of %d runs pass" % (passed, len(results)))

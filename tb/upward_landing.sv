@@ -31,10 +31,13 @@ package upward_landing;
   int     pass_roots;
 
   // nodes waiting for their parent's word
-  bit     waiting    [NODES];
-  int     parent_of  [NODES];
-  longint read_cycle [NODES];
-  bit     closed     [NODES];
+  bit     waiting      [NODES];
+  int     parent_of    [NODES];
+  longint read_cycle   [NODES];
+  longint decide_cycle [NODES];
+  int     rank         [NODES];
+  int     arrived      [NODES];
+  int     written      [NODES];
   int     outstanding;
 
   // results
@@ -49,14 +52,22 @@ package upward_landing;
   int     worst;
   int     worst_node;
   int     worst_parent;
+  int     decision_judged;
+  int     decision_misses;
+  int     decision_best;
+  int     decision_worst;
+  int     decision_worst_node;
 
   // ============================================================================
   // Setup
   // ============================================================================
   function automatic void clear_waiting();
     for (int node = 0; node < NODES; node++) begin
-      waiting[node] = 1'b0;
-      closed[node]  = 1'b0;
+      waiting[node]      = 1'b0;
+      decide_cycle[node] = -1;
+      rank[node]         = 0;
+      arrived[node]      = 0;
+      written[node]      = 0;
     end
     outstanding = 0;
   endfunction
@@ -81,6 +92,11 @@ package upward_landing;
     worst        = -1;
     worst_node   = 0;
     worst_parent = 0;
+    decision_judged     = 0;
+    decision_misses     = 0;
+    decision_best       = -1;
+    decision_worst      = -1;
+    decision_worst_node = 0;
     clear_waiting();
   endfunction
 
@@ -109,6 +125,10 @@ package upward_landing;
   // ============================================================================
   function automatic void miss(input int node, input int parent, input longint read_at, input string landing);
     misses++;
+    print(node, parent, read_at, landing);
+  endfunction
+
+  function automatic void print(input int node, input int parent, input longint read_at, input string landing);
     if (printed < PRINTS_MAX)
       $display("ERROR upward landing: node %0d, parent %0d, order read in cycle %0d, %s", node, parent, read_at, landing);
     else if (printed == PRINTS_MAX)
@@ -136,6 +156,11 @@ package upward_landing;
 
   function automatic void report();
     settle();
+    if (decision_worst < 0)
+      $display("UPWARD LANDING FROM DECISION no node judged");
+    else
+      $display("UPWARD LANDING FROM DECISION %0d nodes landed in %0d to %0d cycles, worst node %0d, %0d over the limit of %0d cycles",
+               decision_judged, decision_best, decision_worst, decision_worst_node, decision_misses, LIMIT);
     if (worst < 0)
       $display("UPWARD LANDING %0d passes, no node landed, %0d over the limit of %0d cycles (%0d never landed), %0d cut off by a core reset or the end of the run",
                passes, misses, LIMIT, unlanded, discarded);
@@ -145,7 +170,7 @@ package upward_landing;
   endfunction
 
   function automatic int failures();
-    return misses + faults;
+    return misses + decision_misses + faults;
   endfunction
 
   // ============================================================================
@@ -183,14 +208,22 @@ package upward_landing;
       fault($sformatf("node %0d read twice in one pass", node));
       return;
     end
-    waiting[node]    = 1'b1;
-    parent_of[node]  = parent;
-    read_cycle[node] = read_at;
+    waiting[node]      = 1'b1;
+    parent_of[node]    = parent;
+    read_cycle[node]   = read_at;
+    decide_cycle[node] = -1;
+    arrived[parent]++;
+    rank[node]         = arrived[parent];
     outstanding++;
+  endfunction
 
-    // the first child in breadth-first order is the last of its group upward
-    if (entry[12])
-      closed[parent] = 1'b1;
+  // The bench reports each upward decision, sampled before the edge that
+  // ends the decision cycle, with that edge's number.
+  function automatic void decided(input logic [9:0] node);
+    if (!active || $isunknown(node))
+      return;
+    if (waiting[int'(node)] && decide_cycle[int'(node)] < 0)
+      decide_cycle[int'(node)] = cycle;
   endfunction
 
   function automatic void take_word(input logic [31:0] data, input longint read_at);
@@ -221,8 +254,11 @@ package upward_landing;
     end
 
     if (held && word == 9'd510) begin
+      // The group counts start again with every pass.
       if (outstanding != 0)
         settle();
+      else
+        clear_waiting();
       passes++;
       pass_roots = 0;
       in_pass    = 1'b1;
@@ -238,19 +274,24 @@ package upward_landing;
     held_data  = data;
   endfunction
 
-  // The first write of a parent's word after its group has closed carries
-  // every contribution of the group.
+  // Children of one parent arrive in the order in which the upward pass reads
+  // them. The k-th write of the parent's word in a pass is taken to carry the
+  // first k children to arrive, which is exact for a design that writes the
+  // group's running sum after every child. A design that writes the group
+  // sum once is judged late for every child but the first to arrive, since
+  // its later children are landed only by a later write of that word.
   function automatic void sums_write(input int role, input logic [8:0] word);
     int parent;
     int child;
     int landing;
+    int from_decision;
 
     if (!active || $isunknown(word))
       return;
     parent = 2 * int'(word) + (role == SUMS_1 ? 1 : 0);
-    if (!closed[parent])
+    if (arrived[parent] == 0)
       return;
-    closed[parent] = 1'b0;
+    written[parent]++;
 
     for (int side = 0; side < 4; side++) begin
       case (side)
@@ -259,7 +300,7 @@ package upward_landing;
         2:       child = (parent % 32 != 0) ? parent - 1 : -1;
         default: child = parent - 32;
       endcase
-      if (child >= 0 && child < NODES && waiting[child] && parent_of[child] == parent) begin
+      if (child >= 0 && child < NODES && waiting[child] && parent_of[child] == parent && rank[child] <= written[parent]) begin
         landing = int'(cycle - read_cycle[child]);
         judged++;
         if (best < 0 || landing < best)
@@ -271,6 +312,24 @@ package upward_landing;
         end
         if (landing > LIMIT)
           miss(child, parent, read_cycle[child], $sformatf("parent's word written in cycle %0d, %0d cycles later", cycle, landing));
+
+        if (decide_cycle[child] < 0) begin
+          decision_misses++;
+          print(child, parent, read_cycle[child], $sformatf("parent's word written in cycle %0d with no decision of the node seen", cycle));
+        end else begin
+          from_decision = int'(cycle - decide_cycle[child]);
+          decision_judged++;
+          if (decision_best < 0 || from_decision < decision_best)
+            decision_best = from_decision;
+          if (from_decision > decision_worst) begin
+            decision_worst      = from_decision;
+            decision_worst_node = child;
+          end
+          if (from_decision > LIMIT) begin
+            decision_misses++;
+            print(child, parent, read_cycle[child], $sformatf("decided in cycle %0d, parent's word written in cycle %0d, %0d cycles after the decision", decide_cycle[child], cycle, from_decision));
+          end
+        end
         waiting[child] = 1'b0;
         outstanding--;
       end
