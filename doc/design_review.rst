@@ -148,14 +148,14 @@ to S5 below, and simulation of the RTL found S6. S2 and S6 are still open.
 |      | or the core is in reset, the port hangs and  |          | COMMIT[0] and STATUS[3].                 |                                    |
 |      | not even STATUS can be read.                 |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| S6   | A node's group sum reaches its parent's word | Medium   | The group sum is written from the adder  | Landing monitor of the testbench   |
-|      | of `sums_0` or `sums_1` 9 cycles after the   |          | (Specification, section 5.3), 8 cycles   | (`make landing`), run: 0 of 12     |
-|      | node is read from the order list, one cycle  |          | after the last child of a group leaves   | runs pass, every node 11 to 46     |
-|      | over the 8 of the Specification, section     |          | the order queue. Counted for every       | cycles from the order word read.   |
-|      | 5.3. It reaches the forwarding register      |          | child, up to 10 cycles, and from the     | Open                               |
-|      | after 8 cycles.                              |          | read of the order word, 11 to 46. Open,  |                                    |
-|      |                                              |          | since the requirement counts from that   |                                    |
-|      |                                              |          | read.                                    |                                    |
+| S6   | A node's group sum reaches its parent's word | Medium   | The group sum is written from the adder, | Landing monitor of the testbench   |
+|      | of `sums_0` or `sums_1` 9 cycles after the   |          | and every child writes the running sum   | (`make landing`), run: every node  |
+|      | node is read from the order list, one cycle  |          | of its group (Specification, section     | lands 8 cycles after its decision; |
+|      | over the 8 of the Specification, section     |          | 5.3), so every child lands 8 cycles      | 0 of 12 runs pass, every node 11   |
+|      | 5.3. It reaches the forwarding register      |          | after it leaves the order queue. From    | to 46 cycles from the order word   |
+|      | after 8 cycles.                              |          | the read of the order word, 11 to 46.    | read. Open                         |
+|      |                                              |          | Open, since the requirement counts from  |                                    |
+|      |                                              |          | that read.                               |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 4 Review of the clock, SRAM view, scan and landing changes
@@ -330,4 +330,68 @@ specification takes the recommendation or gives the reason for none.
 |      | data pins of both `sums` macros, and if it   |          |                                          |                                    |
 |      | is placed toward them the wire falls into    |          |                                          |                                    |
 |      | the loop's cycle.                            |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+
+5 Review of the running-sum writes
+==================================
+
+The upward pass now writes the running sum of a group after every child
+(Specification, section 5.3). This review read only the requirements and
+the changed specification, worked each case through them by hand and with
+a small cycle sketch of the pass as written, and ran nothing of the
+project. It also worked the parent decided 8 or 9 cycles after its closing
+child, the result and history registers at 5 to 7 cycles, the stall below
+5, back-to-back and spaced siblings, a vertical edge within one bank, the
+root and a leaf, and found them sound. The table below gives each failing
+case and what was done.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                         |
++======+==============================================+==========+==========================================+====================================+
+| U1   | A parent decided 5, 6 or 7 cycles after its  | Medium   | Taken: a parent that takes a forwarded   | The wrappers' same-word assertion  |
+|      | closing child would meet a running-sum write |          | sum issues no read, and a read is        | in every bench run, pass           |
+|      | of its own word if it read that word in its  |          | registered in the parent's cycle 1       |                                    |
+|      | cycle 1. The plan gave neither the read      |          | (Specification, section 5.3).            |                                    |
+|      | cycle nor the rule that such a parent reads  |          |                                          |                                    |
+|      | nothing.                                     |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U2   | The result queues had no stated depth, stall | High     | Taken: 8 entries a bank, no decision     | Bench runs, pass. The full-queue   |
+|      | rule or drain. On a tile of two-pixel        |          | while 8 results of the bank are in       | stall occurs in every run, 86 to   |
+|      | vertical stripes the own results of `sums_0` |          | flight or waiting, and a pass ends only  | 592 cycles a run (a probe in a     |
+|      | would need 488 entries without a stall.      |          | with both queues empty (Specification,   | scratch build of the landing       |
+|      |                                              |          | section 5.3).                            | check)                             |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U3   | A node and its vertical neighbours share a   | Medium   | Bound stated (Specification, section     | Count on the reference model's     |
+|      | bank. On the stripe tile `sums_0` takes      |          | 5.3). Banking by the parity of row plus  | tree of the stripe tile. No bench  |
+|      | 1,520 port-0 writes in one upward pass,      |          | column would spread the writes but       | run                                |
+|      | about 420 cycles over the pass's share.      |          | changes the packing of three units, and  |                                    |
+|      |                                              |          | was not done.                            |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U4   | The landing monitor credits the k-th write   | Medium   | None in the monitor. The weakness is     | Not covered                        |
+|      | of a parent's word to the k-th child without |          | stated (Specification, section 5.3).     |                                    |
+|      | reading the data, so a design whose write    |          |                                          |                                    |
+|      | carried one contribution too few would be    |          |                                          |                                    |
+|      | judged on time, and the output comparison    |          |                                          |                                    |
+|      | would not see it.                            |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U5   | The text said a design that writes the group | Low      | Taken (Specification, section 5.3).      | Landing check on the RTL before    |
+|      | sum once is judged late for all but its      |          |                                          | the change, run: misses on groups  |
+|      | first child. Every child of a group of two   |          |                                          | of two or more                     |
+|      | or more is judged late.                      |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U6   | The earlier design's lateness was given as 1 | Low      | Taken (Specification, section 5.3).      | Worked case only                   |
+|      | or 2 cycles. A closing child held by a       |          |                                          |                                    |
+|      | hazard makes it 4.                           |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U7   | Section 5.1 still gave the cycle figures     | Low      | Taken: 7,450 and 7,280 cycles            | Sign-off's bench check, run        |
+|      | from before the change.                      |          | (Specification, section 5.1).            |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U8   | The plan did not say where a group starts,   | Low      | Taken: the accumulator is held at ZERO   | Bench runs, pass                   |
+|      | so the first node of a pass could add the    |          | outside the upward pass and cleared      |                                    |
+|      | result left by the previous pass.            |          | after every closing child                |                                    |
+|      |                                              |          | (Specification, section 5.3).            |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| U9   | The section said every child meets the       | Low      | Taken: the text and the status of the    | Landing check, run: 0 of 12 runs   |
+|      | limit, while the count from the order list   |          | figures say the limit is missed          | pass                               |
+|      | read, which the requirement uses, is missed. |          | (Specification, sections 5.3 and 10).    |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+

@@ -259,8 +259,8 @@ Budget                                  Limit    Model   Bench   Result
 Union-find                              7,500    7,507           missed by 7
 Construction loop                       8,550    8,533           met
 Traversal loop with the next ingest     7,000    6,966           met
-Tile period, slowest workload tile      10,000   8,533   7,439   met
-Cycles per tile over the workload       10,000           7,277   met
+Tile period, slowest workload tile      10,000   8,533   7,450   met
+Cycles per tile over the workload       10,000           7,280   met
 ======================================  =======  ======  ======  ==============
 
 In the model union-find misses its share by 7 cycles on one tile, and the
@@ -304,51 +304,97 @@ cycle.
 
 The order list is read two entries per word into a queue of 8 entries, and
 a node is read when it leaves that queue, in the cycle of its hazard compare
-(cycle 0). The last child of a group to arrive, which is the first child in
-breadth-first order, adds into the accumulator in cycle 7. At the end of
-that cycle the group sum is loaded into the result register, from which the
-next nodes forward it, and into the write data register of `sums` port 0,
-and the macro writes the parent's word at the rising edge that ends cycle 8.
-For that child the limit is met with no margin. At the ports the same interval
-is 8 clock periods, from the macro's read of that child's own pixel (port 1
-of the traversal pixel memory), which leaves at the edge after its
-decision, to the macro's write of the parent's word.
+(cycle 0). Every child adds its contribution into the accumulator in cycle
+7. At the end of that cycle the running sum of its group, the contributions
+of the children that have arrived so far, is loaded into the result
+register, from which the next nodes forward it, and into the write data
+register of `sums` port 0, and the macro writes the parent's word at the
+rising edge that ends cycle 8. The write of the closing child, the first
+child in breadth-first order and the last to arrive, carries the whole group
+sum. Every child therefore lands 8 cycles after its decision, with no
+margin. The requirement counts from the read of the order list, and that
+count is missed, as the end of this section explains. At the ports the same interval is 8 clock periods, from the macro's
+read of that child's own pixel (port 1 of the traversal pixel memory), which
+leaves at the edge after its decision, to the macro's write of the parent's
+word.
 
 A parent decided 5, 6 or 7 cycles after its last child takes the group sum
-from the result register or its two history registers, and from 8 cycles
-on it reads its own word from the macro. A parent decided earlier stalls.
-Every wrapper asserts in simulation that no word is read on port 1 in the
-cycle it is written on port 0 (section 4), and no bench run has failed it.
+from the result register or its two history registers and issues no read of
+its own word. From 8 cycles on it reads its own word from the macro, which
+registers the read at the edge that ends the parent's cycle 1, after the
+closing write. A parent decided earlier stalls. The earlier writes of a
+group end before the closing child's, so a parent's read never meets them.
+The accumulator is held at ZERO in the downward pass and while the engine is
+idle, and it is cleared after every closing child, so every group, the
+first of a pass included, starts from ZERO. Every wrapper asserts in simulation that no word is
+read on port 1 in the cycle it is written on port 0 (section 4), and no
+bench run has failed it.
 
-Until the RTL changes recorded after the freeze, the group sum was written
-from the result register one cycle later, at the end of cycle 9, which the
-design review recorded as a miss of this limit (Design review, section 3,
-case S6). That finding is the reason for the change after the freeze. The
-write data register now takes the adder output beside the accumulator and
-the result register. Its path is the sibling loop with one AND-OR level
-more, and it costs no cycle. On the bench tiles the slowest workload tile takes 1
-cycle more and the cycles per tile do not change (section 5.1).
+Each node's own result Aup(v), which the downward pass reads, waits in a
+queue of 8 entries for its bank and is written on port 0 in a cycle without
+a running-sum write to that bank. A node is decided only while fewer than 8
+results of its bank are in flight or waiting, so a queue never overflows. A
+pass ends only when both queues are empty and no write is in flight, so the
+downward pass reads only written results.
 
-The landings below were measured on the short tile of the four-state
-simulation, with 974 groups and 1,023 nodes, before and after the change
-(run record on the RTL changes after the freeze). Earlier children of a
-group reach the parent's word with the last one, after 1 or 2 more cycles
-in the accumulator, so counted for every node the limit is missed by up to
-2 cycles (49 of 1,023 nodes on that tile). Counted from the macro's read of
-the order word, each landing also holds the read-ahead of at least 3 cycles
-and the wait in the queue, and no pipeline of this depth behind a read-ahead
-queue meets 8 cycles in that count. Only the first count is met. The last
-row of the table comes from the workload run of the testbench with its
-upward landing monitor, which counts in that way.
+Two RTL changes after the freeze serve this limit (run record on the RTL
+changes after the freeze, and the twelfth-pass record). Until the first,
+the group sum was written from the result register one cycle later, at the
+end of cycle 9, which the design review recorded as a miss of this limit
+(Design review, section 3, case S6). The write data register now takes the
+adder output beside the accumulator and the result register. Its path is
+the sibling loop with one AND-OR level more, and it costs no cycle. After
+that change the earlier children of a group still reached the parent's word
+only with the last one, 1 or more cycles late (4 where a hazard held the
+closing child). The second change writes the
+running sum after every child, not only after the closing one. It adds one
+write to `sums` port 0 for every child that does not close its group, and
+the result queues (section 4) wait for those cycles. On the workload run of
+the testbench the cycles per tile went from 7,277 to 7,280 and the slowest
+tile from 7,439 to 7,450 cycles.
 
-==============================================  ========  ========  ========
-Landing, cycles                                 Limit     Before    After
-==============================================  ========  ========  ========
-Last child of a group, from its decision        8         9         8
-Every child, from its decision, largest         8         11        10
-Every child, from the order word read, range    8         12 to 27  11 to 26
-Same, workload run of the testbench, range      8         12 to 37  11 to 36
-==============================================  ========  ========  ========
+A node and its vertical neighbours share a bank, so the running-sum writes
+can gather on one bank, and the upward pass takes at least as many cycles
+as the busier bank has port-0 writes. On a tile of vertical stripes two
+pixels wide, 1,008 of the 1,023 children have their parent in `sums_0`,
+which then takes 1,520 writes in the pass, against 1,024 when each group was
+written once (count on the reference model's tree of that tile). That is
+about 420 cycles over the pass's share in section 5.1. Such a tile is not
+in the workload, and the period of 10,000 cycles is a rate on the workload
+(section 5.4).
+
+The landing check (`make landing`) builds the testbench with a landing
+monitor on the macro models and judges every node of the 12 bench runs in
+two counts: from the node's decision, which the bench samples inside the
+aggregation engine, and from the macro's read of the order word that holds
+the node. The monitor takes the k-th write of a parent's word in a pass as
+carrying the first k children to arrive. That holds for this design, and a
+design that writes the group sum once is judged late for every child of a
+group of two or more. The monitor does not compare the written data, so a
+design whose k-th write carried fewer than k contributions would still be
+judged on time, and the output comparison would not see it either, because
+a parent uses only the closing write or a forwarded sum. The figures below
+come from that check.
+
+==============================================  ========  ====================
+Landing, cycles, 12 bench runs                  Limit     Running-sum writes
+==============================================  ========  ====================
+Every child, from its decision                  8         8 to 8
+Every child, from the order word read           8         11 to 46
+==============================================  ========  ====================
+
+Counted from the macro's read of the order word, each landing also holds
+the read-ahead of at least 3 cycles and the wait in the queue, and no
+pipeline of this depth behind a read-ahead queue meets 8 cycles in that
+count, so the check fails on every run. Only the count from the decision is
+met. Meeting the other count needs an upward pass without read-ahead: the
+order word read for each node in the cycle before its decision, the
+decision and the own-sum, pixel and weight addresses taken from the raw
+read data to the macros' pins in that cycle, as in the union-find hop
+(section 5.2), with a hazard compare in that path as well, and the same 5
+cycles as today for the sum, the product and the sibling loop; a node that
+must stall read again once its parent's sum is ready; and each word read
+once for each of its two entries. That architecture has not been built.
 
 5.4 Hazard stalls and worst case
 --------------------------------
@@ -990,7 +1036,8 @@ have.
 | Accuracy (6.7)                      | Format and rounding studies of the     | Measured on the model, which the         |
 |                                     | reference model                        | testbench matches bit for bit            |
 +-------------------------------------+----------------------------------------+------------------------------------------+
-| Up-pass landing (5.3)               | Simulation of the aggregation engine   | Measured                                 |
+| Up-pass landing (5.3)               | Landing check on the 12 bench runs     | Measured. Counted from the order word    |
+|                                     | (`make landing`)                       | read, the limit is missed                |
 +-------------------------------------+----------------------------------------+------------------------------------------+
 | Cell counts (1)                     | First synthesis, before placement      | Measured                                 |
 +-------------------------------------+----------------------------------------+------------------------------------------+
