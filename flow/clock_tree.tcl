@@ -140,6 +140,13 @@ detailed_placement
 # Taps near the pin arrive up to 1 ns ahead of the far ones at ss. An early
 # tap gets clkbuf_16 stages ahead of its tap buffer, placed with it, toward
 # the mean arrival of the latest tap. The first stage measures the step.
+#
+# Clock wires are estimated at 0.16 fF/um rather than the platform's 0.215
+# for met3 at minimum width and spacing. The routed tree, with its trunk
+# rule, shows about that figure in the kit's extraction, and with the
+# platform's figure the balance below left 0.2 to 0.5 ns of routed skew
+# unseen.
+set_wire_rc -clock -resistance 1.567e-4 -capacitance 1.6e-4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
