@@ -363,10 +363,40 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 0
      - 3599.5 x 2399.0
      - release run from a clean checkout; the ECO round, extracted as sign-off extracts, repaired one slew and one setup miss; SIGNOFF OPEN, 27 passed; open mutants; own checks clock-checks (skew, trunk layers) and landing miss as listed
+   * - full-17
+     - 28dc1b9
+     - 32
+     - routed, sign-off
+     - +0.408 (aged, sign-off)
+     - 0.0
+     - +0.082; met in every mode
+     - 0
+     - 3599.5 x 2399.0
+     - twelfth pass, running-sum writes of the upward pass and the clock check's extraction by corner; every node lands 8 cycles after its decision; SIGNOFF OPEN, 27 passed; clk_core skew 0.710 ns at ss by the new check
+   * - clock-c16
+     - 61e4876
+     - 32
+     - detailed route (scratch)
+     - --
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - twelfth pass; release 1.2's placement with clock wires estimated at 0.16 fF/um in the tree balance: clk_core skew 0.583 ns and insertion 3.130 ns at ss before the ECO round, against 0.738 and 3.309; taken
+   * - release 1.3
+     - 7143371
+     - 32
+     - routed, sign-off
+     - +0.148 (aged, sign-off)
+     - 0.0
+     - +0.085; met in every mode
+     - 0
+     - 3599.5 x 2399.0
+     - release run from a clean checkout; SIGNOFF OPEN, 27 passed; open mutants; clk_core skew 0.562 ns at ss passes; own checks miss on clock-net transition (0.604 ns at ss), trunk layers and landing from the order read, as listed
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
 freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
-release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the first to fourth full passes (the fourth record
+release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the twelfth (the running-sum writes, the clock check's extraction by corner, the clock wire estimate of the tree balance, and release 1.3), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.

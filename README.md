@@ -12,52 +12,52 @@ the long-life grade (ss, 1.60 V, 100 C, 6% aging derate).
 ![Routed design](doc/layout_routed.png)
 
 The picture shows the metal of the routed design (met1 to met5) from the
-GDS of the release run of 61e4876, drawn by `scripts/gds_picture.py`.
+GDS of the release run of 7143371, drawn by `scripts/gds_picture.py`.
 The empty corner is the notch.
 
 ## Status
 
-The design is **not signed off**. Release 1.2 is the release run of
-61e4876 (section Release 1.2). Its sign-off verdict is SIGNOFF OPEN with one
+The design is **not signed off**. Release 1.3 is the release run of
+7143371 (section Release 1.3). Its sign-off verdict is SIGNOFF OPEN with one
 open sign-off item, the mutation score, and the own checks below miss as
 listed. The RTL is frozen with the changes recorded after the freeze
-(specification, section 5.3 and 9.1), and the outline is frozen (section
+(specification, sections 5.3 and 9.1), and the outline is frozen (section
 7.1).
 
-The eleventh pass (runs/2026-12-25-eleventh-pass.rst) put the clock port
-stubs on the trunk rule again, now with a buffer at each port 1 address pin
-of `parents`. Those pins had been left unbuffered for the union-find hop,
-which only port 0 needs, and in the tenth pass their 700 um nets broke the
-antenna rule on met3. The trunk-rule check now passes for both clocks. The
-release run of that change failed sign-off by 6 ps of setup on one long
-path, which the ECO round had judged with the LEF's wire resistance. The
-round now extracts as sign-off does, and in release 1.2 it repaired that
-path and one slew miss and was kept. A third attempt on the trunk layers
-routed the trunk alone on an empty die and kept 90% of the runs off met3
-and met4, so other nets are not their cause.
+The twelfth pass (runs/2026-12-25-twelfth-pass.rst) made two changes. In
+the upward pass every child now writes the running sum of its group to its
+parent's word, so each node lands 8 cycles after its decision; counted from
+the read of its order word it still takes 11 to 46. The clock-tree step
+now estimates clock wires at 0.16 fF/um, the figure that the routed tree
+shows, instead of the platform's 0.215 fF/um, so its tap and leaf balance
+sees the arrivals that routing gives: the `clk_core` skew at ss fell from
+0.738 ns to 0.562 ns and meets its target at every corner. The own clock
+check now extracts each corner with the kit's rules of that corner, as
+sign-off does. In release 1.3 one clock-net transition, at a capture gate
+513 um from its buffer, reads 0.604 ns against 0.6 at ss.
 
-The ninth pass (runs/2026-12-24-ninth-pass.rst) closed the electrical and
-antenna misses of release 1.0 at their causes: the SRAM top edges lie on
-the 6.9 um gcell pitch, the port selection multiplexers are dissolved at
-synthesis, repair leaves no wire over 1,000 um and works 20% under the slew
-and capacitance limits, and each scan input has a port buffer.
+The eleventh pass (runs/2026-12-25-eleventh-pass.rst) put the clock port
+stubs on the trunk rule, with a buffer at each port 1 address pin of
+`parents`, and made the ECO round extract as sign-off does. The ninth pass
+(runs/2026-12-24-ninth-pass.rst) closed the electrical and antenna misses
+of release 1.0 at their causes.
 
 Sign-off of the release run passes routing, LVS, DRC, antenna, parasitics,
 IR drop, the RTL match, gate-level simulation, setup and hold in every
 mode, clocks, port skew and electrical. What fails stands in
 `signoff/pending` with its figure and cause:
 
-| Open item | Figure (release run of 61e4876) | Cause |
+| Open item | Figure (release run of 7143371) | Cause |
 |---|---|---|
 | Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
-| Clock skew (own check) | 0.764 ns at ss against 0.6; 0.402 at tt, 0.277 at ff | with the tree from planned taps the earliest sinks (edge sort) arrive 0.76 ns ahead of the latest (the order read-data registers) at ss, after six approaches |
-| Clock trunk layers (own check) | 1,939 and 35 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
-| Up-pass landing (own check) | 11 to 46 cycles against 8 | the engine's order-list queue |
+| Clock-net transition (own check) | 0.604 ns at ss against 0.6; 0.395 at tt, 0.290 at ff | a copy of the order capture gate 513 um from its builder buffer, with no nearer net of its depth; one attempt |
+| Clock trunk layers (own check) | 2,264 and 54 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
+| Up-pass landing (own check) | 11 to 46 cycles from the order word read, against 8 | the read-ahead queue and hazard stalls ahead of the decision; 8 cycles from the decision; two attempts |
 | Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
 
 ## Targets and results
 
-The routed figures come from the release run of 61e4876 (its sign-off run
+The routed figures come from the release run of 7143371 (its sign-off run
 and the own checks of the same database); the others from the targets
 named in the last column. SRAM timing rests on the macros' typical Liberty
 scaled to ss and ff by the kit's cell ratio, with a 10% derate on top, and
@@ -65,28 +65,28 @@ is an estimate.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Throughput | 10,000 cycles per tile | 7,277 cycles per tile, worst workload tile 7,439 | `make bench` |
+| Throughput | 10,000 cycles per tile | 7,280 cycles per tile, worst workload tile 7,450 | `make bench` |
 | Worst tile (chain tree) | stated in the specification | 13,597 cycles at 64 buckets | bench run `+test=adversarial` |
 | Accuracy of filled pixels | within 0.25 of the exact filter, median 1/16 | missed: max 0.671, largest tile median 0.242 (open) | `model/format_study.txt` |
-| Up-pass landing | within 8 cycles of the order-list read | 11 to 46 cycles, 0 of 12 runs pass (open); 8 cycles from the queue for the last child of a group | `make landing` |
-| Cells | about 36,000 planned | 47,270 after synthesis at `BUCKETS` = 32, which the design needs (specification, section 1) | sign-off `size` |
+| Up-pass landing | within 8 cycles of the order-list read | 11 to 46 cycles, 0 of 12 runs pass (open); 8 cycles from the decision for every node | `make landing` |
+| Cells | about 36,000 planned | 47,098 after synthesis at `BUCKETS` = 32, which the design needs (specification, section 1) | sign-off `size` |
 | Outline (frozen) | 3:2 box without the northeast 0.4 W x 0.5 H, 46% | W 3599.5 um, H 2399.04 um (8,635,344 um2), notch from x 2159.7 um, y 1199.52 um | `make check-floorplan`, sign-off `goals` |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | `make mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.4% branches | `make coverage` |
 | Four-state check after reset | no unknown control output | passed on the RTL and on the final netlist | `make fourstate`, `make fourstate-final` |
 | Scan | 8 chains, shift through each | 320 + 7 x 974 flops; shift passed on the final netlist | `make scan-shift` |
 | Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6; no antenna violation | sign-off `routing`, `antenna` |
-| Setup at ss, routed | 0 ns | +0.109 ns `aged`, +0.402 ns `func`; `shift` +8.18 ns; +2.88 ns `aged` at tt | sign-off `slack` |
-| Hold, routed | 0 ns | met in every mode, +0.068 ns at ff | sign-off `slack` |
+| Setup at ss, routed | 0 ns | +0.148 ns `aged`, +0.453 ns `func`; `shift` +7.86 ns; +2.80 ns `aged` at tt | sign-off `slack` |
+| Hold, routed | 0 ns | met in every mode, +0.085 ns at ff | sign-off `slack` |
 | Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | no slew, capacitance or fanout miss in any mode or corner; every port buffered | sign-off `electrical` |
-| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.764 ns at ss (open), 0.402 at tt, 0.277 at ff | `make clock-checks` |
-| Clock insertion | 3.5 ns | clk_core 3.225 ns, clk_reg 1.351 ns at ss; 1.833 and 0.788 at tt | `make clock-checks` |
-| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.478 ns at ss, 0.335 at tt, 0.272 at ff; clock pins 136.7 ps at typical | `make clock-checks`, sign-off `clocks` |
-| Port-register skew | 0.5 ns from the mean (with macros) | 0.263 ns (clk_core), 0.326 ns (clk_reg, limit 1.2) | sign-off `clocks` |
-| Clock trunk | met3 and met4, double width and spacing | rule on 820 of 820 and 8 of 8 trunk nets, port stubs included; 1,939 and 35 runs off met3 and met4 (open) | `make clock-checks` |
+| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.562 ns at ss, 0.300 at tt, 0.201 at ff | `make clock-checks` |
+| Clock insertion | 3.5 ns | clk_core 3.110 ns, clk_reg 1.382 ns at ss; 1.750 and 0.789 at tt | `make clock-checks` |
+| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.604 ns at ss (open), 0.395 at tt, 0.290 at ff; clock pins 134 ps at typical | `make clock-checks`, sign-off `clocks` |
+| Port-register skew | 0.5 ns from the mean (with macros) | 0.245 ns (clk_core), 0.370 ns (clk_reg, limit 1.2) | sign-off `clocks` |
+| Clock trunk | met3 and met4, double width and spacing | rule on 905 of 905 and 9 of 9 trunk nets, port stubs included; 2,264 and 54 runs off met3 and met4 (open) | `make clock-checks` |
 | Aged derate | 6% on data-path cells | 1.0600 on data cells, 1.0000 on clock cells | `make clock-checks` |
 | Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed in the release run | sign-off checks of those names |
-| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.47% on VSS, at 137.7 mW | sign-off `ir`, `power` |
+| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.47% on VSS, at 138.1 mW | sign-off `ir`, `power` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | sign-off `lvs` |
 | DRC | kit deck, no marker | passed, 3 of 3 items | sign-off `drc` |
 
@@ -141,12 +141,12 @@ inputs changed.
 | `doc/` | specification, interface, design review, integration datasheet and results |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 61e4876, built by one `make signoff JOBS=14` from a
-clean checkout with an empty home folder (the release run of 61e4876,
-runs/2026-12-25-eleventh-pass.rst, runs/signoff.csv and the report excerpts
-in runs/2026-12-25-release-1.2-excerpts.txt). Its sign-off verdict is
+Release 1.3 is commit 7143371, built by one `make signoff JOBS=14` from a
+clean checkout with an empty home folder (the release run of 7143371,
+runs/2026-12-25-twelfth-pass.rst, runs/signoff.csv and the report excerpts
+in runs/2026-12-25-release-1.3-excerpts.txt). Its sign-off verdict is
 SIGNOFF OPEN, so the block is **not signed off**, and `signoff run
 --release` was not run. The items that are open are those of the table in
 section Status, as `signoff/pending` lists them. The hand-off views of
@@ -155,5 +155,6 @@ the integration datasheet and the results document come from the build of
 that run. Later commits change run records, documents and the README, and
 nothing that the flow produces.
 
-Release 1.1 was commit 3ab88d6 (runs/2026-12-24-ninth-pass.rst), and
+Release 1.2 was commit 61e4876 (runs/2026-12-25-eleventh-pass.rst),
+release 1.1 commit 3ab88d6 (runs/2026-12-24-ninth-pass.rst), and
 release 1.0 commit a10a1a2 (runs/2026-12-24-eighth-pass.rst).
