@@ -6,20 +6,20 @@ Sawatch-DPU Integration Datasheet
 =======
 
 Sawatch-DPU is delivered as a hard block, `sawatch_dpu`, on an L-shaped
-outline in sky130hd. It holds 47,270 standard cells after the synthesis
-of the release run of 61e4876 and ten SRAM macros, routes its signals on
+outline in sky130hd. It holds 47,098 standard cells after the synthesis
+of the release run of 7143371 and ten SRAM macros, routes its signals on
 met1 to met4, and takes its supply from met5 straps that end on its edges.
 The matcher's tile buffers sit in the notch of the L. The function and the
 ports are given in the Specification and in the Interface Specification.
 
 `make views` writes the views below into `build/views`. They are made
-from the final database of the release run of 61e4876, and the figures of
+from the final database of the release run of 7143371, and the figures of
 this datasheet come from that database unless a table says otherwise. The
-ECO round of that run found one slew miss and a setup slack of -0.004 ns
-at the slow corner on the routed design. It resized or added 8 cells and
-rerouted 22 nets, left +0.109 ns of setup slack and no slew or capacitance
-miss, and was kept. The final database is therefore the one after that
-round.
+ECO round of that run found 27 slew misses and no timing miss on the
+routed design, with +0.149 ns of setup slack at the slow corner. It resized
+8 cells and rerouted 29 nets, left the setup slack as it was and no slew or
+capacitance miss, and was kept. The final database is therefore the one
+after that round.
 
 =========================  ==========================  =================================================
 View                       File                        Made by
@@ -73,7 +73,7 @@ edge of the L, 1.0 um deep, 0.14 um wide on met2 and 0.30 um wide on met3.
 The position is the centre of the pin, and the budget is the external delay
 of section 4 in `func` and `aged`, in which `scan_en` and `test_mode` are
 held static. The table is written by `scripts/handoff_figures.py` from the
-final database of the release run of 61e4876.
+final database of the release run of 7143371.
 
 ===========  ===================  =========  =====  ===============================  ===========
 Edge         Pin                  Direction  Layer  Position (um)                    Budget (ns)
@@ -111,7 +111,7 @@ inputs ``reg_wdata[31:8]``, behind which no gate lies, and the constant
 outputs ``out_data[14:11]``, driven by the low output of tie cells, whose
 LEF gives no diffusion area. The parent treats them as unprotected.
 
-The abstract was compared with the GDS of the release run of 61e4876 by
+The abstract was compared with the GDS of the release run of 7143371 by
 `scripts/lef_gds_compare.py`. The bounding box and the boundary layer
 agree, no li1 or metal shape lies in the notch, and every one of the 151
 signal pins and 178 supply pin shapes has the same rectangle in the GDS,
@@ -129,13 +129,14 @@ targets are listed below.
 ==========  =========  ===========  ==========================  ==============================
 Clock       Function   Scan shift   Entry                       Insertion delay, ss / tt / ff
 ==========  =========  ===========  ==========================  ==============================
-`clk_core`  80 MHz     20 MHz       notch wall, inner corner    3.225 / 1.833 / 1.259 ns
-`clk_reg`   25 MHz     20 MHz       west edge                   1.351 / 0.788 / 0.551 ns
+`clk_core`  80 MHz     20 MHz       notch wall, inner corner    3.110 / 1.750 / 1.174 ns
+`clk_reg`   25 MHz     20 MHz       west edge                   1.382 / 0.789 / 0.537 ns
 ==========  =========  ===========  ==========================  ==============================
 
 The insertion delay is that of the latest register or SRAM clock pin, from
-the own clock checks of the release run of 61e4876. Both clocks are within
-the 3.5 ns target at every corner. The parent must time the block
+the own clock checks of the release run of 7143371, with each corner
+extracted with the kit's rules of that corner. Both clocks are within the
+3.5 ns target at every corner. The parent must time the block
 with propagated clocks, because the models carry the insertion delay in
 their clock tree arcs (section 5).
 
@@ -186,8 +187,8 @@ given. They are the constraints of the `func` and `aged` modes, which hold
 50 ns period, and both resets are held inactive by case analysis. Each
 external delay is counted from the clock edge as it reaches the block's
 registers, at the mean arrival of their clock pins. In sign-off of the
-release run of 61e4876 that arrival lies 2.931 ns (`clk_core`) and
-1.345 ns (`clk_reg`) after the clock pin at ss and 1.115 ns and 0.524 ns
+release run of 7143371 that arrival lies 2.783 ns (`clk_core`) and
+1.344 ns (`clk_reg`) after the clock pin at ss and 1.059 ns and 0.522 ns
 after it at ff.
 
 ===============================  =======  =========  ===========  ===========
@@ -203,7 +204,7 @@ chain 0
 ===============================  =======  =========  ===========  ===========
 
 The block's use of each budget is given below, from the routed design of
-the release run of 61e4876 extracted at ss with the kit's maximum rules. The
+the release run of 7143371 extracted at ss with the kit's maximum rules. The
 internal share is the period less the external delay and the setup
 uncertainty, and the use is that share less the worst setup slack at ss.
 The last column is the worst hold slack at ff. The table is written by
@@ -212,17 +213,17 @@ The last column is the worst hold slack at ff. The table is written by
 =================  =============  =============  =====================  =====================  ===================
 Ports              External (ns)  Internal (ns)  Used, func ss (slack)  Used, aged ss (slack)  Hold slack, func ff
 =================  =============  =============  =====================  =====================  ===================
-``in_*`` inputs    4.40           7.70           6.32 (+1.375)          6.63 (+1.074)          +0.183
-``in_*`` outputs   4.40           7.70           2.29 (+5.405)          2.41 (+5.285)          +0.546
-``out_*`` inputs   6.25           5.85           4.29 (+1.556)          4.49 (+1.356)          +0.205
-``out_*`` outputs  6.25           5.85           1.69 (+4.160)          1.79 (+4.059)          +0.262
-``reg_*`` inputs   18.00          20.80          9.62 (+11.181)         10.14 (+10.664)        +0.151
-``reg_*`` outputs  18.00          20.80          1.22 (+19.578)         1.30 (+19.504)         +0.245
+``in_*`` inputs    4.40           7.70           6.68 (+1.024)          6.96 (+0.735)          +0.134
+``in_*`` outputs   4.40           7.70           1.91 (+5.790)          2.03 (+5.667)          +0.542
+``out_*`` inputs   6.25           5.85           4.69 (+1.159)          4.89 (+0.964)          +0.145
+``out_*`` outputs  6.25           5.85           1.29 (+4.558)          1.38 (+4.470)          +0.333
+``reg_*`` inputs   18.00          20.80          8.64 (+12.156)         9.11 (+11.693)         +0.150
+``reg_*`` outputs  18.00          20.80          1.19 (+19.610)         1.26 (+19.538)         +0.226
 =================  =============  =============  =====================  =====================  ===================
 
-The matcher inputs are the tightest budget, with 1.07 ns left at
-`in_valid` at end of life, and the register port inputs have the least
-hold margin at ff (0.151 ns at `reg_req`). A parent that balances its own
+The matcher inputs are the tightest budget, with 0.735 ns left at
+`in_valid` at end of life, and they also have the least hold margin at ff
+(0.134 ns at `in_data[29]`). A parent that balances its own
 registers to the block's clock pin rather than to the block's registers
 moves every budget by the insertion delay above.
 
@@ -257,8 +258,8 @@ The parent must observe three rules:
 
 - Time the block with propagated clocks. The models' clock tree arcs stand
   for the block's insertion delay, and with an ideal clock OpenSTA leaves
-  it out of every arc. In the release run of 61e4876 these arcs are 0.31
-  to 3.35 ns.
+  it out of every arc. In the release run of 7143371 these arcs are 0.29
+  to 2.96 ns.
 - Keep the parent's OCV derates off the model cell (for example
   `set_timing_derate -cell_delay 1.0` on its library cell), since its arcs
   already hold the block's derates.
@@ -271,22 +272,22 @@ The parent must observe three rules:
 `scripts/model_compare.py` times each model in OpenSTA, in a wrapper with
 the mode's periods and loads, and compares every port arc with the routed
 design under the mode's derates. The largest differences on the release
-run of 61e4876 are given below, for the delivered models and for the
+run of 7143371 are given below, for the delivered models and for the
 output of `write_timing_model` alone.
 
 =====  ===========================  ================  ==========================
 Model  Arcs                         Delivered model   `write_timing_model` alone
 =====  ===========================  ================  ==========================
-ss     input setup                  -0.01 ps          -990 ps (`reg_addr[0]`)
-ss     input hold                   -0.01 ps          -242 ps (`rst_core_n`)
-ss     output, latest arrival       -0.01 ps          -390 ps (`scan_out[1]`)
-ff     input setup                  -0.01 ps          -155 ps (`reg_addr[0]`)
-ff     input hold                   0.00 ps           -88 ps (`rst_core_n`)
-ff     output, earliest arrival     -0.01 ps          +134 ps (`scan_out[1]`)
+ss     input setup                  0.01 ps           -895 ps (`reg_addr[0]`)
+ss     input hold                   0.01 ps           -236 ps (`rst_core_n`)
+ss     output, latest arrival       0.01 ps           -393 ps (`scan_out[1]`)
+ff     input setup                  0.01 ps           -141 ps (`reg_addr[0]`)
+ff     input hold                   0.00 ps           -85 ps (`rst_core_n`)
+ff     output, earliest arrival     0.01 ps           +135 ps (`scan_out[1]`)
 =====  ===========================  ================  ==========================
 
 A negative difference is a margin or an arrival that the model gives too
-small. Without the derates the ss model would hide up to 0.99 ns of setup
+small. Without the derates the ss model would hide up to 0.90 ns of setup
 on the register port, and the ff model would place outputs up to 0.13 ns
 later than they arrive, which hides hold at the parent.
 
@@ -295,7 +296,7 @@ later than they arrive, which hides hold at the parent.
 
 The block has full scan with eight chains, stitched at layout. Each chain
 stays in one clock, so no chain has a lockup latch. The chains are listed
-below, from the final netlist of the release run of 61e4876.
+below, from the final netlist of the release run of 7143371.
 
 =======  ==========  ============  ============  =============
 Chain    Clock       Flip-flops    Input         Output
@@ -305,8 +306,9 @@ Chain    Clock       Flip-flops    Input         Output
 =======  ==========  ============  ============  =============
 
 Each scan input drives a port buffer, which the flow places at the pin
-when it stitches the chains. On `scan_in[3]` to `scan_in[5]` hold repair
-has put a delay cell between the pin and that buffer.
+when it stitches the chains. On `scan_in[3]`, `scan_in[4]` and
+`scan_in[7]` hold repair has put a delay cell between the pin and that
+buffer.
 
 In shift, `scan_en` and `test_mode` are held at 1 and both clocks run at up
 to 20 MHz. `test_mode` forces every clock gate open and routes each reset
@@ -351,16 +353,16 @@ supply shape lies in the notch.
 
 The block's own static drop was judged at ss with 6 mW of full activity
 added to the Liberty power of every SRAM and an ideal source at each of the
-140 strap ends. Sign-off of the release run of 61e4876 gave the figures
-below, at 137.7 mW in all, of which 101.6 mW are in the SRAMs (9.0 to
+140 strap ends. Sign-off of the release run of 7143371 gave the figures
+below, at 138.1 mW in all, of which 101.6 mW are in the SRAMs (9.0 to
 10.5 mW each). The worst point of both rails lies at the macro of
 `u_sums_1`, at (1845.75 um, 247.13 um).
 
 ======  ======================  ======  ===================================
 Rail    Block drop              Limit   Left to the parent up to the ends
 ======  ======================  ======  ===================================
-`VDD`   0.59% (9.39 mV)         3%      2.41% (38.6 mV)
-`VSS`   0.47% (7.59 mV)         3%      2.53% (40.4 mV)
+`VDD`   0.59% (9.38 mV)         3%      2.41% (38.6 mV)
+`VSS`   0.47% (7.58 mV)         3%      2.53% (40.4 mV)
 ======  ======================  ======  ===================================
 
 The drops of the two levels add, so the parent's grid must hold the drop
@@ -371,40 +373,53 @@ last column, judged at the same conditions.
 =============
 
 The kit gives the SRAM macros a typical view only. The flow and sign-off of
-the release run of 61e4876 time them at ss and ff with views scaled from the
+the release run of 7143371 time them at ss and ff with views scaled from the
 typical one by the kit's standard-cell delay ratio between that corner and
 typical (1.722 at ss, 0.675 at ff), and the SRAM arcs keep a 10% derate
 each way on top. All figures of this datasheet that include SRAM arcs are
-therefore estimates. Five of the six binding setup paths of the flow's own
-timing start at a read port of `u_parents` (Results, section 1). In `func`
-at ss the flow and sign-off both bind on the union-find hop from port 0
-into `node_q[0][8]`, with +0.402 ns. In `aged` at ss the binding path, at
-+0.109 ns, holds no SRAM arc, and in sign-off the union-find hop follows
-it with +0.156 ns.
+therefore estimates. In both modes and at every corner the flow's own
+timing binds on the union-find hop on port 0 of `u_parents`, from the read
+data (`dout0[30]`) back to the address (`addr0[3]`) of the same macro
+(Results, section 1). Sign-off binds on the same path at ss, with
++0.453 ns in `func` and +0.148 ns in `aged`.
 
 9 Open items
 ============
 
-The block is not signed off. In sign-off of the release run of 61e4876
+The block is not signed off. In sign-off of the release run of 7143371
 27 checks pass, among them slack, clocks, electrical, antenna, routing, DRC
 and LVS, and the mutants check stays open on its row of the pending list.
 The items below, those of the sign-off run and of the own checks, are
 still open.
 
 ==================================  ==========================================  ==========================================
-Item                                Release run of 61e4876                      Effect at integration
+Item                                Release run of 7143371                      Effect at integration
 ==================================  ==========================================  ==========================================
-Clock skew                          `clk_core` 0.764 ns at ss, against 0.6 ns   internal
-Clock trunk layers                  1,939 runs off met3 and met4 on             internal
-                                    `clk_core` and 35 on `clk_reg`
-Up-pass landing                     0 of 12 bench runs pass; nodes land in      none at the ports; the sign-off
-                                    their parent's sum 11 to 46 cycles after    testbench passes
-                                    the order word is read, against 8
+Clock-net transition                `clk_core` 0.604 ns at ss, against 0.6 ns,  internal
+                                    at the clock pin of one clock gate
+Clock trunk layers                  2,264 runs off met3 and met4 on             internal
+                                    `clk_core` and 54 on `clk_reg`
+Up-pass landing                     0 of 12 bench runs pass. Counted from the   none at the ports; the sign-off
+                                    read of its order word, a node lands in     testbench passes
+                                    its parent's sum 11 to 46 cycles later,
+                                    against 8. Counted from its decision,
+                                    every node lands in 8 cycles.
 Accuracy                            largest error of a filled pixel 0.671,      filled pixels are less accurate than
                                     against 0.25, and largest tile median       the Specification gives (section 6.7)
                                     0.242, against 0.0625, at 32 buckets
 Mutation score                      25 of 30, against 26                        none
 ==================================  ==========================================  ==========================================
+
+The clock skew item of the release run of 61e4876 is closed. The clock tree
+step now judges its tap and leaf balance with clock wires at 0.16 fF/um
+instead of the platform's 0.215 fF/um (Specification, section 8.1). The
+routed `clk_core` skew at ss fell from 0.738 ns on the database of the
+release run of 61e4876 to 0.562 ns, both read by the own clock check with
+the kit's rules of each corner (run record of the twelfth pass, section 2).
+The clock-net transition item is new. The clock gate copy
+`u_order/u_p1_capture_gate/u_cell_copy_1` lies 513 um from the builder
+buffer that drives it, and the own check reads 0.604 ns at its clock pin.
+The slew check of the sign-off command passes (Results, section 2.3).
 
 The slew, capacitance, port buffer and antenna items of the release run of
 a10a1a2 are closed. Their causes and the changes that closed them are
@@ -422,8 +437,9 @@ given in the run record of the ninth pass, sections 1 and 2:
   the route adds later.
 - Each scan input gets a port buffer when the chains are stitched.
 
-In this run the worst slew is 0.92 ns at ss, on input B of
-`u_output_stage/_0776_`, against 1.0 ns. No pin exceeds its capacitance or
+In this run the worst slew is 0.89 ns at ss, on input A of
+`u_tree_sequencer/_4710_`, against 1.0 ns. No pin exceeds its capacitance or
 fanout limit in any mode or corner, every input port meets a buffer, and
 no net breaks an antenna rule. The antenna rounds of the route left no net
-over the ratio after two rounds, and those of the ECO round after one.
+over the ratio after three rounds, and the ECO round needed no antenna
+round.

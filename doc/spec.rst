@@ -35,7 +35,7 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  47,270 (synthesis, release run of 61e4876)
+Standard cells                  47,098 (synthesis, release run of 7143371)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -52,7 +52,7 @@ worse at 32 buckets than at 64 (section 6.7).
 
 The plan's 36,000 cells were too few for the units it lists. The design
 needs the cells below at 32 buckets, counted on the hierarchical netlist of
-the synthesis of the release run of 61e4876 (`make handoff-figures`).
+the synthesis of the release run of 7143371 (`make handoff-figures`).
 Synthesis dissolves the port multiplexers of the memories into the top
 level, so that their constant requests fold, and their cells are counted
 with the top level. "Memories" holds the SRAM wrappers alone. The
@@ -62,18 +62,18 @@ for both passes.
 ==============================  ==========
 Unit                            Cells
 ==============================  ==========
-Aggregation engine              18,638
+Aggregation engine              18,500
 Ingest and prefix sums          7,005
 Edge sort                       6,356
-Tree sequencer                  4,017
+Tree sequencer                  3,935
 Output stage and divider        3,434
-Union-find                      2,459
+Union-find                      2,507
 Register port, `clk_reg` half   2,112
 Register port, `clk_core` half  980
 Memories (wrappers)             624
 Top level, port multiplexers    1,485
 Tile control, resets            160
-Total                           47,270
+Total                           47,098
 ==============================  ==========
 
 2 Tile algorithm
@@ -817,6 +817,18 @@ stages of about 0.20 ns ahead of its leaf driver. A leaf driver more than
 250 um from the builder buffer that drives it moves to the nearest buffer at
 the same depth, of any tap. No wire repair runs on clock nets, because it
 repeats them with data buffers.
+
+The balancing steps judge arrivals from placement parasitics, with clock
+wires at 0.16 fF/um. The platform's figure is 0.215 fF/um, that of met3 at
+minimum width and spacing. On the clock-tree database of release 1.2 that
+figure put every sink on average 0.20 ns later than the routed tree in the
+kit's extraction at ss, and the error per sink spread over 0.56 ns, mostly
+as trunk wire that routes faster than estimated on the far taps, so the
+balance left the routed skew at 0.74 ns where it saw 0.36 ns. At 0.15 to
+0.18 fF/um the mean error is within 0.08 ns and the spread 0.42 to 0.46 ns
+(the twelfth-pass record). The wire resistance has little effect on these
+figures. With 0.16 fF/um the release run of 7143371 reads 0.562 ns of
+routed skew and 3.110 ns of insertion at ss in the own clock check.
 
 The latest path has no balancing stage. Its stages and their delays at ss,
 from placement parasitics on the trial of the clock design, are listed below.
