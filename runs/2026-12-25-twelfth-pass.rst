@@ -181,9 +181,14 @@ added 59 stages, moved the latest leaf and brought 1,739 balancing stages
 on 1,203 leaves, which was not taken. Limited to drivers whose estimated
 input slew at ss exceeds 0.45 ns it found none, because the placement
 estimate reads that pin well under its routed figure. The item stays open
-with this one attempt. The next ones are a repeater by distance alone,
-over a longer reach than 250 um (how many drivers lie beyond 500 um was not
-counted), or a slew estimate from the global route.
+with this one attempt. The global-route estimate of release 1.3's
+5_1_grt.odb (own check's script in a scratch copy that calls
+estimate_parasitics -global_routing) does see it: 0.602 ns at ss at the
+same pin, the worst of 11,330 clock pins. A slew repair of clock nets after
+global routing, judged on that estimate, is therefore the next attempt; it
+was not written. Distance alone does not pick the pin out: 17 leaf
+drivers of release 1.3 lie more than 500 um from the cell that drives
+them, up to 942 um, and only this one misses.
 
 6 Open after this pass
 ======================
