@@ -191,8 +191,10 @@ release run of 61e4876 by the same check. The copy sits by the order macro
 at the south edge, 513 um from the builder buffer that drives it, and no
 net of its depth lies nearer, so the step that moves far leaf drivers left
 it where it was. The slew check of the sign-off command passes in every
-mode and corner. The item stays open with one attempt, recorded in the run
-record of the twelfth pass.
+mode and corner. The item stays open with two attempts in scratch runs,
+recorded in the run record of the twelfth pass. A buffer halfway along that
+wire after global routing brought the transition to 0.510 ns, but it made
+the gate's flip-flops the latest sinks and the skew 0.763 ns.
 
 3 Cells per unit
 ================

@@ -181,20 +181,46 @@ added 59 stages, moved the latest leaf and brought 1,739 balancing stages
 on 1,203 leaves, which was not taken. Limited to drivers whose estimated
 input slew at ss exceeds 0.45 ns it found none, because the placement
 estimate reads that pin well under its routed figure. The item stays open
-with this one attempt. The global-route estimate of release 1.3's
-5_1_grt.odb (own check's script in a scratch copy that calls
-estimate_parasitics -global_routing) does see it: 0.602 ns at ss at the
-same pin, the worst of 11,330 clock pins. A slew repair of clock nets after
-global routing, judged on that estimate, is therefore the next attempt; it
-was not written. Distance alone does not pick the pin out: 17 leaf
-drivers of release 1.3 lie more than 500 um from the cell that drives
-them, up to 942 um, and only this one misses.
+with that attempt.
+
+The global-route estimate of release 1.3's 5_1_grt.odb (the own check's
+script in a scratch copy that calls estimate_parasitics -global_routing)
+does see the miss: 0.602 ns at ss at the same pin, the worst of 11,330
+clock pins. Distance alone does not pick the pin out: 17 leaf drivers of
+release 1.3 lie more than 500 um from the cell that drives them, up to 942
+um, and only this one misses. A second attempt therefore repaired clock
+slews after global routing: a scratch script, sourced at the start of the
+antenna step, put a `clkbuf_16` halfway to the farthest load of every clock
+net whose global-route estimate exceeds 0.55 ns at ss, then rerouted
+incrementally. On release 1.3's clock-tree database (6 threads, global
+route to detailed route) it found the one net (0.580 ns in the flow's
+estimate) and buffered it. The own check on the routed database, before the
+ECO round, then read:
+
+==================================  =====================  ==================
+Own check at ss                     Release 1.3            Slew repair at
+                                                           global route
+==================================  =====================  ==================
+Clock-net transition                0.604 ns               0.510 ns
+clk_core skew                       0.562 ns               0.763 ns
+clk_core insertion                  3.110 ns               3.296 ns
+Trunk rule                          905 of 905             906 of 906
+==================================  =====================  ==================
+
+The buffer clears the slew but delays the gate copy's seven capture
+flip-flops by about 0.19 ns, which makes them the latest sinks, and the
+balance that could have offset it had already run in the clock-tree step.
+The attempt was not taken, and the scratch run was stopped in its ECO
+round. The next attempt is the same repair inside the clock-tree step,
+ahead of the early-leaf balance, judged on a trial global route of the
+clock nets there, so that the balance takes the stage into account.
 
 6 Open after this pass
 ======================
 
 - mutants 25 of 30 against 26 (sign-off), the same five survivors;
-- clock-net transition 0.604 ns at ss against 0.6 (own check), one attempt;
+- clock-net transition 0.604 ns at ss against 0.6 (own check), two
+  attempts;
 - trunk layers, 2,264 and 54 runs off met3 and met4 (own check), three
   attempts;
 - up-pass landing from the order word read, 11 to 46 cycles against 8 (own

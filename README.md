@@ -50,7 +50,7 @@ mode, clocks, port skew and electrical. What fails stands in
 | Open item | Figure (release run of 7143371) | Cause |
 |---|---|---|
 | Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
-| Clock-net transition (own check) | 0.604 ns at ss against 0.6; 0.395 at tt, 0.290 at ff | a copy of the order capture gate 513 um from its builder buffer, with no nearer net of its depth; one attempt |
+| Clock-net transition (own check) | 0.604 ns at ss against 0.6; 0.395 at tt, 0.290 at ff | a copy of the order capture gate 513 um from its builder buffer, with no nearer net of its depth; two attempts (a buffer after global routing cleared it but broke the skew) |
 | Clock trunk layers (own check) | 2,264 and 54 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
 | Up-pass landing (own check) | 11 to 46 cycles from the order word read, against 8 | the read-ahead queue and hazard stalls ahead of the decision; 8 cycles from the decision; two attempts |
 | Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
