@@ -269,12 +269,142 @@ utl::info FLW 978 "$moved far leaf drivers moved to a nearer net of their depth"
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Leaf drivers behind a macro
+# ------------------------------------------------------------------------------
+# The placement estimate draws a clock wire straight across the macros, but
+# the router takes it round them. A leaf driver whose wire from its driver
+# must pass a macro corner, and is longer than clock_leaf_reach that way,
+# moves to a copy of its driver placed beside it, which takes that detour
+# alone. Without this, a buffer above the order macro drove 15 leaf drivers
+# beside it and, 1,000 um round the macro, a port-1 capture gate under it:
+# every pin of its 1,690 um net read 0.60 ns at ss once routed, where the
+# estimate read 0.45 ns.
+set ::clock_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::clock_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# A horizontal or vertical run that enters a macro
+proc run_blocked {x1 y1 x2 y2} {
+  foreach macro $::clock_macros {
+    lassign $macro xl yl xh yh
+    if {$x1 == $x2} {
+      if {$x1 > $xl && $x1 < $xh && max($y1, $y2) > $yl && min($y1, $y2) < $yh} {
+        return 1
+      }
+    } elseif {$y1 > $yl && $y1 < $yh && max($x1, $x2) > $xl && min($x1, $x2) < $xh} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Either L-shaped route between two points that stays clear of the macros
+proc route_clear {x1 y1 x2 y2} {
+  expr {(![run_blocked $x1 $y1 $x2 $y1] && ![run_blocked $x2 $y1 $x2 $y2])
+        || (![run_blocked $x1 $y1 $x1 $y2] && ![run_blocked $x1 $y2 $x2 $y2])}
+}
+
+# Length of the shortest route through one macro corner, or 0 when an
+# L-shaped route stays clear of the macros
+proc detour_length {x1 y1 x2 y2} {
+  if {[route_clear $x1 $y1 $x2 $y2]} {
+    return 0
+  }
+  set margin [ord::microns_to_dbu 2]
+  set best 0
+  foreach macro $::clock_macros {
+    lassign $macro xl yl xh yh
+    foreach cx [list [expr {$xl - $margin}] [expr {$xh + $margin}]] {
+      foreach cy [list [expr {$yl - $margin}] [expr {$yh + $margin}]] {
+        if {[route_clear $x1 $y1 $cx $cy] && [route_clear $cx $cy $x2 $y2]} {
+          set length [expr {abs($x1 - $cx) + abs($y1 - $cy) + abs($cx - $x2) + abs($cy - $y2)}]
+          if {$best == 0 || $length < $best} {
+            set best $length
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set detours {}
+dict for {name tap_name} $::clock_leaf_tap {
+  set inst [$block findInst $name]
+  set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+  set driver [[[$input getNet] getFirstOutput] getInst]
+  if {[$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] dx dy
+  if {[detour_length $dx $dy $x $y] > [ord::microns_to_dbu $clock_leaf_reach]} {
+    dict lappend detours [$driver getName] $input
+  }
+}
+
+set ::clock_detour_leaves {}
+set index 0
+dict for {driver_name inputs} $detours {
+  set driver [$block findInst $driver_name]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_detour_$index]
+  set net [odb::dbNet_create $block clock_detour_${index}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+    dict set ::clock_detour_leaves [[$input getInst] getName] 1
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 994 "Clock detour $index: [llength $inputs] leaf drivers of $driver_name behind a macro"
+  incr index
+}
+utl::info FLW 995 "$index driver copies for leaf drivers behind a macro"
+detailed_placement
+
+# The estimated worst transition on a clock net, for the record
+estimate_parasitics -placement
+set worst_slew 0.0
+set worst_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {[string is double -strict $slew] && $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [$iterm getName]
+      }
+    }
+  }
+}
+utl::info FLW 996 [format "Worst estimated clock-net transition %.3f ns at %s" $worst_slew $worst_pin]
+
+# ------------------------------------------------------------------------------
 # Early leaves
 # ------------------------------------------------------------------------------
 # Within a tap the builder's wires leave some leaves up to 0.5 ns early at
 # ss. A leaf more than clock_leaf_window ahead of the latest gets clkbuf_4
 # stages ahead of its driver, each driving that one input. The target is
 # fixed first, and one stage on every early leaf gives the step.
+#
+# The placement estimate leaves out the wire round a macro, so a leaf driver
+# behind one looks early by up to 0.25 ns. Its arrival is corrected by the
+# difference between a trial global route and the placement estimate, beyond
+# the median difference of the other leaves, measured once before the stages
+# go in. On trials of release 1.3's placement, such leaves padded by the
+# placement estimate alone became the latest sinks (0.613 ns of skew at ss in
+# the global-route estimate), and left unpadded some were the earliest (0.650
+# ns); corrected, the skew read 0.464 ns.
 set clock_leaf_window 0.30
 estimate_parasitics -placement
 
@@ -293,7 +423,53 @@ proc leaf_arrival {name} {
       incr count
     }
   }
-  expr {$count ? $total / $count : ""}
+  if {!$count} {
+    return ""
+  }
+  set arrival [expr {$total / $count}]
+  if {[dict exists $::clock_leaf_offsets $name]} {
+    set arrival [expr {$arrival + [dict get $::clock_leaf_offsets $name]}]
+  }
+  return $arrival
+}
+
+set ::clock_leaf_offsets {}
+if {[dict size $::clock_detour_leaves]} {
+  # The layers of flow/layout.mk, which the tree step does not receive, and
+  # the layer adjustments of flow/global_route.tcl
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.20
+  set_global_routing_layer_adjustment met2 0.10
+  set_global_routing_layer_adjustment met3 0.10
+  set_global_routing_layer_adjustment met4 0.10
+  global_route -congestion_iterations 30 -allow_congestion
+  estimate_parasitics -global_routing
+  set routed {}
+  foreach name [dict keys $::clock_leaf_tap] {
+    dict set routed $name [leaf_arrival $name]
+  }
+  estimate_parasitics -placement
+  set shifts {}
+  set detour_shifts {}
+  foreach name [dict keys $::clock_leaf_tap] {
+    set placed [leaf_arrival $name]
+    if {$placed eq "" || [dict get $routed $name] eq ""} {
+      continue
+    }
+    set shift [expr {[dict get $routed $name] - $placed}]
+    if {[dict exists $::clock_detour_leaves $name]} {
+      dict set detour_shifts $name $shift
+    } else {
+      lappend shifts $shift
+    }
+  }
+  set shifts [lsort -real $shifts]
+  set median [lindex $shifts [expr {[llength $shifts] / 2}]]
+  dict for {name shift} $detour_shifts {
+    dict set ::clock_leaf_offsets $name [expr {$shift - $median}]
+    utl::info FLW 997 [format "Leaf driver %s behind a macro: %.3f ns later in the trial global route than the estimate, beyond the median %.3f ns" \
+      $name [expr {$shift - $median}] $median]
+  }
 }
 
 proc delay_leaf {name stages} {
