@@ -395,6 +395,10 @@ read data to the macros' pins in that cycle, as in the union-find hop
 cycles as today for the sum, the product and the sibling loop; a node that
 must stall read again once its parent's sum is ready; and each word read
 once for each of its two entries. That architecture has not been built.
+Its path from the order macro's read data through the hazard compare to the
+weight macros' address pins, 870 to 1,350 um away, is estimated to miss
+setup in `aged` at ss by 1 ns or more, against +0.148 ns for the union-find
+hop, which has only selects in that place (thirteenth-pass record).
 
 5.4 Hazard stalls and worst case
 --------------------------------
@@ -818,8 +822,22 @@ stages of about 0.20 ns ahead of its leaf driver. A leaf driver more than
 the same depth, of any tap. No wire repair runs on clock nets, because it
 repeats them with data buffers.
 
+Capture gates and SRAM clock buffers sit at their macros' pins, some of them
+in the strip between a macro and the edge of the core, so the wire from
+their builder buffer goes round the macro. A leaf driver whose route from
+its builder buffer must pass a macro corner and is longer than 250 um that
+way hangs on a copy of that buffer, placed beside it at the same depth, so
+that the detour loads no other leaf driver's net. In release 1.3 one
+builder buffer above the order macro drove 15 leaf drivers beside it and a
+capture gate about 1,000 um away round the macro, and every pin of its net
+read 0.60 ns at ss once routed (thirteenth-pass record).
+
 The balancing steps judge arrivals from placement parasitics, with clock
-wires at 0.16 fF/um. The platform's figure is 0.215 fF/um, that of met3 at
+wires at 0.16 fF/um. Those parasitics draw wires straight across the
+macros, so the leaf balance corrects the arrival of each leaf driver behind
+a macro by a trial global route in the clock-tree step: by the difference
+between its global-route and placement estimates, beyond the median
+difference of the other leaves. The platform's figure is 0.215 fF/um, that of met3 at
 minimum width and spacing. On the clock-tree database of release 1.2 that
 figure put every sink on average 0.20 ns later than the routed tree in the
 kit's extraction at ss, and the error per sink spread over 0.56 ns, mostly
@@ -827,8 +845,9 @@ as trunk wire that routes faster than estimated on the far taps, so the
 balance left the routed skew at 0.74 ns where it saw 0.36 ns. At 0.15 to
 0.18 fF/um the mean error is within 0.08 ns and the spread 0.42 to 0.46 ns
 (the twelfth-pass record). The wire resistance has little effect on these
-figures. With 0.16 fF/um the release run of 7143371 reads 0.562 ns of
-routed skew and 3.110 ns of insertion at ss in the own clock check.
+figures. With 0.16 fF/um and the correction for leaves behind a macro, the
+release run of 91fab07 reads 0.486 ns of routed skew, 3.018 ns of insertion
+and 0.432 ns of clock-net transition at ss in the own clock check.
 
 The latest path has no balancing stage. Its stages and their delays at ss,
 from placement parasitics on the trial of the clock design, are listed below.

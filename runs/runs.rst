@@ -393,10 +393,50 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 0
      - 3599.5 x 2399.0
      - release run from a clean checkout; SIGNOFF OPEN, 27 passed; open mutants; clk_core skew 0.562 ns at ss passes; own checks miss on clock-net transition (0.604 ns at ss), trunk layers and landing from the order read, as listed
+   * - clock-detour-B
+     - 7143371 with a trial script
+     - 32
+     - global route (scratch)
+     - -0.089 (aged, global-route estimate)
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - thirteenth pass; release 1.3's placement, a driver copy for the 22 leaf drivers behind a macro, balance by placement estimate: clock-net transition 0.516 ns, skew 0.613 ns at ss in the global-route estimate; not taken
+   * - clock-detour-C
+     - 7143371 with a trial script
+     - 32
+     - global route (scratch)
+     - -0.089 (aged, global-route estimate)
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - thirteenth pass; as B with those leaves left unpadded: transition 0.523 ns, skew 0.650 ns; not taken
+   * - clock-detour-D
+     - 91fab07 (script), on 7143371's placement
+     - 32
+     - global route (scratch)
+     - -0.189 (aged, global-route estimate)
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - thirteenth pass; as B with those leaves' arrivals corrected by a trial global route: transition 0.516 ns, skew 0.464 ns, insertion 3.187 ns (release 1.3 in the same estimate: 0.602, 0.543, 3.246); taken
+   * - release 1.4
+     - 91fab07
+     - 32
+     - routed, sign-off
+     - +0.195 (aged, sign-off)
+     - 0.0
+     - +0.096; met in every mode
+     - 0
+     - 3599.5 x 2399.0
+     - release run from a clean checkout; SIGNOFF OPEN, 27 passed; open mutants; own clock check: clock-net transition 0.432 ns at ss, skew 0.486 ns, insertion 3.018 ns, all pass; own checks miss on trunk layers and landing from the order read, as listed
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
 freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
-release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the twelfth (the running-sum writes, the clock check's extraction by corner, the clock wire estimate of the tree balance, and release 1.3), the first to fourth full passes (the fourth record
+release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the twelfth (the running-sum writes, the clock check's extraction by corner, the clock wire estimate of the tree balance, and release 1.3), the thirteenth (clock leaves behind macros, sign-off's clock-path slew limit, the landing architecture's setup budget, and release 1.4), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.
