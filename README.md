@@ -12,29 +12,35 @@ the long-life grade (ss, 1.60 V, 100 C, 6% aging derate).
 ![Routed design](doc/layout_routed.png)
 
 The picture shows the metal of the routed design (met1 to met5) from the
-GDS of the release run of 7143371, drawn by `scripts/gds_picture.py`.
+GDS of the release run of 91fab07, drawn by `scripts/gds_picture.py`.
 The empty corner is the notch.
 
 ## Status
 
-The design is **not signed off**. Release 1.3 is the release run of
-7143371 (section Release 1.3). Its sign-off verdict is SIGNOFF OPEN with one
+The design is **not signed off**. Release 1.4 is the release run of
+91fab07 (section Release 1.4). Its sign-off verdict is SIGNOFF OPEN with one
 open sign-off item, the mutation score, and the own checks below miss as
 listed. The RTL is frozen with the changes recorded after the freeze
 (specification, sections 5.3 and 9.1), and the outline is frozen (section
 7.1).
 
-The twelfth pass (runs/2026-12-25-twelfth-pass.rst) made two changes. In
-the upward pass every child now writes the running sum of its group to its
-parent's word, so each node lands 8 cycles after its decision; counted from
-the read of its order word it still takes 11 to 46. The clock-tree step
-now estimates clock wires at 0.16 fF/um, the figure that the routed tree
-shows, instead of the platform's 0.215 fF/um, so its tap and leaf balance
-sees the arrivals that routing gives: the `clk_core` skew at ss fell from
-0.738 ns to 0.562 ns and meets its target at every corner. The own clock
-check now extracts each corner with the kit's rules of that corner, as
-sign-off does. In release 1.3 one clock-net transition, at a capture gate
-513 um from its buffer, reads 0.604 ns against 0.6 at ss.
+The thirteenth pass (runs/2026-12-25-thirteenth-pass.rst) closed the
+clock-net transition miss of release 1.3 (0.604 ns at ss). Capture gates
+and SRAM clock buffers behind a macro now hang on a copy of their builder
+buffer, so that the wire round the macro loads no other leaf driver's net,
+and the leaf balance corrects their arrivals by a trial global route. The
+transition at ss fell to 0.432 ns, and the `clk_core` skew at ss to 0.486
+ns. The same pass found that sign-off's slew check does not apply the
+SDC's clock-path limit of 0.6 ns. That item stands in `signoff/pending` as
+a fault of the sign-off command, and the own clock check (`make
+clock-checks`), which holds every clock net to 0.6 ns at each corner,
+stands in for it.
+
+The twelfth pass (runs/2026-12-25-twelfth-pass.rst) made every child of a
+group write the running sum of its group to its parent's word, so each
+node lands 8 cycles after its decision, and had the clock-tree step
+estimate clock wires at 0.16 fF/um, which brought the skew under its
+target at every corner.
 
 The eleventh pass (runs/2026-12-25-eleventh-pass.rst) put the clock port
 stubs on the trunk rule, with a buffer at each port 1 address pin of
@@ -47,17 +53,17 @@ IR drop, the RTL match, gate-level simulation, setup and hold in every
 mode, clocks, port skew and electrical. What fails stands in
 `signoff/pending` with its figure and cause:
 
-| Open item | Figure (release run of 7143371) | Cause |
+| Open item | Figure (release run of 91fab07) | Cause |
 |---|---|---|
 | Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
-| Clock-net transition (own check) | 0.604 ns at ss against 0.6; 0.395 at tt, 0.290 at ff | a copy of the order capture gate 513 um from its builder buffer, with no nearer net of its depth; two attempts (a buffer after global routing cleared it but broke the skew) |
-| Clock trunk layers (own check) | 2,264 and 54 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
-| Up-pass landing (own check) | 11 to 46 cycles from the order word read, against 8 | the read-ahead queue and hazard stalls ahead of the decision; 8 cycles from the decision; two attempts |
+| Clock trunk layers (own check) | 2,498 and 46 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
+| Up-pass landing (own check) | 11 to 46 cycles from the order word read, against 8 | the read-ahead queue and hazard stalls ahead of the decision; 8 cycles from the decision; two attempts, and the architecture without read-ahead is estimated to miss setup by 1 ns or more |
 | Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
+| Clock-path slew limit in sign-off (tool) | sign-off passes clock pins up to 1.0 ns | sign-off's slew check does not apply the SDC's clock-path limit; the own clock check holds 0.6 ns and passes (0.432 ns at ss) |
 
 ## Targets and results
 
-The routed figures come from the release run of 7143371 (its sign-off run
+The routed figures come from the release run of 91fab07 (its sign-off run
 and the own checks of the same database); the others from the targets
 named in the last column. SRAM timing rests on the macros' typical Liberty
 scaled to ss and ff by the kit's cell ratio, with a 10% derate on top, and
@@ -76,24 +82,27 @@ is an estimate.
 | Four-state check after reset | no unknown control output | passed on the RTL and on the final netlist | `make fourstate`, `make fourstate-final` |
 | Scan | 8 chains, shift through each | 320 + 7 x 974 flops; shift passed on the final netlist | `make scan-shift` |
 | Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6; no antenna violation | sign-off `routing`, `antenna` |
-| Setup at ss, routed | 0 ns | +0.148 ns `aged`, +0.453 ns `func`; `shift` +7.86 ns; +2.80 ns `aged` at tt | sign-off `slack` |
-| Hold, routed | 0 ns | met in every mode, +0.085 ns at ff | sign-off `slack` |
-| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | no slew, capacitance or fanout miss in any mode or corner; every port buffered | sign-off `electrical` |
-| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.562 ns at ss, 0.300 at tt, 0.201 at ff | `make clock-checks` |
-| Clock insertion | 3.5 ns | clk_core 3.110 ns, clk_reg 1.382 ns at ss; 1.750 and 0.789 at tt | `make clock-checks` |
-| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.604 ns at ss (open), 0.395 at tt, 0.290 at ff; clock pins 134 ps at typical | `make clock-checks`, sign-off `clocks` |
-| Port-register skew | 0.5 ns from the mean (with macros) | 0.245 ns (clk_core), 0.370 ns (clk_reg, limit 1.2) | sign-off `clocks` |
-| Clock trunk | met3 and met4, double width and spacing | rule on 905 of 905 and 9 of 9 trunk nets, port stubs included; 2,264 and 54 runs off met3 and met4 (open) | `make clock-checks` |
+| Setup at ss, routed | 0 ns | +0.195 ns `aged`, +0.499 ns `func`; `shift` +8.14 ns; +2.83 ns `aged` at tt | sign-off `slack` |
+| Hold, routed | 0 ns | met in every mode, +0.096 ns at ff | sign-off `slack` |
+| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | no slew, capacitance or fanout miss in any mode or corner; every port buffered; sign-off holds clock pins to 1.0 ns only (tool item), and the 0.6 ns clock limit is judged by the own clock check | sign-off `electrical`, `make clock-checks` |
+| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.486 ns at ss, 0.276 at tt, 0.176 at ff | `make clock-checks` |
+| Clock insertion | 3.5 ns | clk_core 3.018 ns, clk_reg 1.388 ns at ss; 1.716 and 0.793 at tt | `make clock-checks` |
+| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.432 ns at ss, 0.291 at tt, 0.214 at ff; clock pins 132 ps at typical | `make clock-checks`, sign-off `clocks` |
+| Port-register skew | 0.5 ns from the mean (with macros) | 0.232 ns (clk_core), 0.369 ns (clk_reg, limit 1.2) | sign-off `clocks` |
+| Clock trunk | met3 and met4, double width and spacing | rule on 1,142 of 1,142 and 9 of 9 trunk nets, port stubs included; 2,498 and 46 runs off met3 and met4 (open) | `make clock-checks` |
 | Aged derate | 6% on data-path cells | 1.0600 on data cells, 1.0000 on clock cells | `make clock-checks` |
 | Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed in the release run | sign-off checks of those names |
-| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.47% on VSS, at 138.1 mW | sign-off `ir`, `power` |
+| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.47% on VSS, at 139.1 mW | sign-off `ir`, `power` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | sign-off `lvs` |
 | DRC | kit deck, no marker | passed, 3 of 3 items | sign-off `drc` |
 
 ## Required tools
 
 The sign-off command `signoff` is required; only its verdict SIGNOFF PASS
-signs the design off. The flow also needs OpenROAD-flow-scripts
+signs the design off. Its slew check does not apply the SDC's clock-path
+limit of 0.6 ns, so that item stands open as a fault of the command in
+`signoff/pending`, and the own clock check (`make clock-checks`) stands in
+for it. The flow also needs OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus
 Verilog, Python 3 with NumPy, KLayout's Python module (`$PYTHON_EXE`) and
 the sky130A kit with its SRAM macros (`$PDK_ROOT`).
@@ -141,20 +150,22 @@ inputs changed.
 | `doc/` | specification, interface, design review, integration datasheet and results |
 | `runs/` | the table of runs and a record of each run that decided something |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 7143371, built by one `make signoff JOBS=14` from a
-clean checkout with an empty home folder (the release run of 7143371,
-runs/2026-12-25-twelfth-pass.rst, runs/signoff.csv and the report excerpts
-in runs/2026-12-25-release-1.3-excerpts.txt). Its sign-off verdict is
-SIGNOFF OPEN, so the block is **not signed off**, and `signoff run
+Release 1.4 is commit 91fab07, built by one `make signoff JOBS=14` from a
+clean checkout with an empty home folder (the release run of 91fab07,
+runs/2026-12-25-thirteenth-pass.rst, runs/signoff.csv and the report
+excerpts in runs/2026-12-25-release-1.4-excerpts.txt). Its sign-off verdict
+is SIGNOFF OPEN, so the block is **not signed off**, and `signoff run
 --release` was not run. The items that are open are those of the table in
 section Status, as `signoff/pending` lists them. The hand-off views of
 `make views`, their comparisons (`make views-compare`) and the figures of
 the integration datasheet and the results document come from the build of
-that run. Later commits change run records, documents and the README, and
+that run. Later commits change run records, documents, the open-item list
+and the README, and
 nothing that the flow produces.
 
-Release 1.2 was commit 61e4876 (runs/2026-12-25-eleventh-pass.rst),
+Release 1.3 was commit 7143371 (runs/2026-12-25-twelfth-pass.rst),
+release 1.2 commit 61e4876 (runs/2026-12-25-eleventh-pass.rst),
 release 1.1 commit 3ab88d6 (runs/2026-12-24-ninth-pass.rst), and
 release 1.0 commit a10a1a2 (runs/2026-12-24-eighth-pass.rst).
