@@ -20,7 +20,7 @@ similarities along the tree path between the two pixels, and with the filled
 flag set. The similarity of each bucket comes from a table that software
 loads.
 
-The block is one flat level, `sawatch_dpu`, of 47,270 standard cells after
+The block is one flat level, `sawatch_dpu`, of 47,098 standard cells after
 synthesis at 32 buckets, against the 36,000 of the plan, with ten SRAM
 macros in the sky130hd kit. It is closed on the
 long-life industrial grade, at ss, 1.60 V and 100 C with a 6% aging derate.
@@ -35,7 +35,7 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  47,098 (synthesis, release run of 7143371)
+Standard cells                  47,098 (synthesis, release run of 91fab07)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -52,7 +52,7 @@ worse at 32 buckets than at 64 (section 6.7).
 
 The plan's 36,000 cells were too few for the units it lists. The design
 needs the cells below at 32 buckets, counted on the hierarchical netlist of
-the synthesis of the release run of 7143371 (`make handoff-figures`).
+the synthesis of the release run of 91fab07 (`make handoff-figures`).
 Synthesis dissolves the port multiplexers of the memories into the top
 level, so that their constant requests fold, and their cells are counted
 with the top level. "Memories" holds the SRAM wrappers alone. The
@@ -828,7 +828,7 @@ their builder buffer goes round the macro. A leaf driver whose route from
 its builder buffer must pass a macro corner and is longer than 250 um that
 way hangs on a copy of that buffer, placed beside it at the same depth, so
 that the detour loads no other leaf driver's net. In release 1.3 one
-builder buffer above the order macro drove 15 leaf drivers beside it and a
+builder buffer above the order macro drove 14 leaf drivers beside it and a
 capture gate about 1,000 um away round the macro, and every pin of its net
 read 0.60 ns at ss once routed (thirteenth-pass record).
 

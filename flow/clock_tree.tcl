@@ -275,7 +275,7 @@ detailed_placement
 # the router takes it round them. A leaf driver whose wire from its driver
 # must pass a macro corner, and is longer than clock_leaf_reach that way,
 # moves to a copy of its driver placed beside it, which takes that detour
-# alone. Without this, a buffer above the order macro drove 15 leaf drivers
+# alone. Without this, a buffer above the order macro drove 14 leaf drivers
 # beside it and, 1,000 um round the macro, a port-1 capture gate under it:
 # every pin of its 1,690 um net read 0.60 ns at ss once routed, where the
 # estimate read 0.45 ns.

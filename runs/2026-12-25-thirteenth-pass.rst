@@ -19,8 +19,8 @@ wire. The routed net is 1,690 um long (890 um on met3, 770 on met4, 31 on
 met1 and met2). The gate copy sits at (2,506, 19) um, in the strip under
 the order macro at the south edge, and its driver at (2,491, 517) um above
 the macro; the wire between them goes round the macro's west corner, about
-1,000 um against 513 um in a straight line. The other 15 leaf drivers of
-the net lie within 150 um of the driver.
+1,000 um against 513 um in a straight line. The other 14 leaf drivers of
+the net, and a dummy load of the builder, lie within 190 um of the driver.
 
 The placement estimate draws that wire straight across the macro. It put
 0.25 to 0.26 pF on this net, and the same on

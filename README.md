@@ -161,9 +161,9 @@ is SIGNOFF OPEN, so the block is **not signed off**, and `signoff run
 section Status, as `signoff/pending` lists them. The hand-off views of
 `make views`, their comparisons (`make views-compare`) and the figures of
 the integration datasheet and the results document come from the build of
-that run. Later commits change run records, documents, the open-item list
-and the README, and
-nothing that the flow produces.
+that run. Later commits change run records, documents, the open-item list,
+the README and one comment of the clock-tree script, and nothing that the
+flow produces.
 
 Release 1.3 was commit 7143371 (runs/2026-12-25-twelfth-pass.rst),
 release 1.2 commit 61e4876 (runs/2026-12-25-eleventh-pass.rst),
