@@ -395,3 +395,79 @@ case and what was done.
 |      | limit, while the count from the order list   |          | figures say the limit is missed          | pass                               |
 |      | read, which the requirement uses, is missed. |          | (Specification, sections 5.3 and 10).    |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+
+6 Review of the clock leaves behind macros
+==========================================
+
+The clock-tree step now gives every leaf driver behind a macro a copy of
+its builder buffer, and corrects those leaves' arrivals by a trial global
+route (Specification, section 8.1). This review read only the requirements
+and the specification, took pin positions from the kit's SRAM LEF and
+stage delays from the kit's Liberty, worked each case by hand, and ran
+nothing of the project. It found sound the load that copies put on the net
+above, several leaf drivers of one buffer behind different macros, the
+depth of every leaf, a leaf in a channel or past a single corner, a leaf
+behind two macros, the 150 ps clock-pin slew at typical, hold at ff
+between a copied leaf and registers beside its original, the trunk rule
+on the copy nets, a final route on the other side of a macro from the
+trial, and macro corners at the notch and the die edge. The table below
+gives each failing case and what was done.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| No.  | Failing case                                 | Severity | Fix                                      | Covered by                         |
++======+==============================================+==========+==========================================+====================================+
+| C1   | The latest-path budget has no stage for a    | Medium   | Taken in part: the section states that a | Own clock check of release 1.4,    |
+|      | copy. A copy driving a 1,000 to 1,200 um     |          | copy is the same cell as its original    | run: latest sink is a register on  |
+|      | detour is slower than a normal last builder  |          | (all 12 copies of release 1.4 are        | no copy, insertion 3.018 ns at ss  |
+|      | level, so a leaf on a copy could become the  |          | clkbuf_16, for which the reviewer's      |                                    |
+|      | latest sink and use the 0.13 ns of insertion |          | figure is 0.05 to 0.09 ns over a normal  |                                    |
+|      | margin left after OCV.                       |          | stage) and that the correction pads the  |                                    |
+|      |                                              |          | other leaves toward it. The table is not |                                    |
+|      |                                              |          | redone.                                  |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| C2   | The order of the steps was not stated.       | Medium   | Taken: the copies are decided by the     | Worked case; clock-tree step of    |
+|      | Measured on the net before the copy, the     |          | route round the corner, and the trial    | release 1.4                        |
+|      | correction would put a copied leaf about     |          | global route runs once after them and    |                                    |
+|      | 0.15 ns late.                                |          | before the balance stages                |                                    |
+|      |                                              |          | (Specification, section 8.1). The flow   |                                    |
+|      |                                              |          | already ran in that order.               |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| C3   | The far-leaf move measures straight          | Medium   | Not taken in this release: the move rule | Own clock check of release 1.4,    |
+|      | distance, so a capture gate under a macro    |          | is unchanged, and the copy carries the   | run                                |
+|      | can move to a buffer across the macro (450   |          | long route alone. The worst clock-net    |                                    |
+|      | um straight, 1,194 um round it) instead of   |          | transition of release 1.4 is 0.432 ns at |                                    |
+|      | one 663 um away by either measure, and its   |          | ss.                                      |                                    |
+|      | copy inherits the long route.                |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| C4   | A builder buffer that is itself behind a     | Medium   | None needed in release 1.4: no clock net | Corner test on release 1.4's final |
+|      | macro is not covered, so the wire round the  |          | between builder, tap or copy buffers in  | database, run                      |
+|      | macro on its input net stays unseen by the   |          | its final database has a route that must |                                    |
+|      | balance.                                     |          | pass a macro corner (the same corner     |                                    |
+|      |                                              |          | test, run on that database). The rule is |                                    |
+|      |                                              |          | not extended.                            |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| C5   | The correction uses the whole arrival        | Low      | None: global skew cannot widen, since    | Not covered                        |
+|      | difference, so a copied leaf takes the       |          | the median lies inside the other leaves' |                                    |
+|      | median trunk error of all leaves and not     |          | errors. Recorded as a weakness.          |                                    |
+|      | that of its own tap, which can offset it     |          |                                          |                                    |
+|      | from its tap-mates by up to about 0.2 ns.    |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| C6   | The copy's net has no length bound. A        | Low      | None in the rule. Copies are clkbuf_16   | Own clock check of release 1.4,    |
+|      | clkbuf_8 copy would reach 0.6 ns of slew at  |          | in release 1.4 (0.32 to 0.36 ns at 1,200 | run: 0.432 ns at ss                |
+|      | about 1,250 to 1,400 um of detour.           |          | um by the reviewer's figures), and the   |                                    |
+|      |                                              |          | own clock check holds every clock net to |                                    |
+|      |                                              |          | 0.6 ns.                                  |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+| C7   | The global-route estimate takes the          | Low      | None: the routed skew of release 1.4 is  | Own clock check of release 1.4,    |
+|      | platform's layer capacitance (0.215 fF/um on |          | 0.486 ns at ss. Recorded as a weakness.  | run                                |
+|      | met3), the placement estimate 0.16 fF/um, so |          |                                          |                                    |
+|      | the detour wire of a copied leaf is          |          |                                          |                                    |
+|      | overcorrected by about 0.07 to 0.1 ns.       |          |                                          |                                    |
++------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
+
+The review also noted that the kit's LEF puts port 1's clock and read data
+on the north face of the 512x32 macro, which faces the north core edge for
+both `sorted_edges` macros (Specification, section 7.3). That holds only
+because port 1 of those macros is unused (its enable and address are tied
+to 0 at the top level), which section 7.3 implies and does not state. It
+was not changed.

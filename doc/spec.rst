@@ -827,7 +827,11 @@ in the strip between a macro and the edge of the core, so the wire from
 their builder buffer goes round the macro. A leaf driver whose route from
 its builder buffer must pass a macro corner and is longer than 250 um that
 way hangs on a copy of that buffer, placed beside it at the same depth, so
-that the detour loads no other leaf driver's net. In release 1.3 one
+that the detour loads no other leaf driver's net. The copy is the same cell
+as its original, which is a `clkbuf_16` for all 12 copies of release 1.4.
+The copies are decided after the far leaf drivers have moved, by the route
+round the macro corner, and the move itself still measures straight
+distance (Design review, section 6, case C3). In release 1.3 one
 builder buffer above the order macro drove 14 leaf drivers beside it and a
 capture gate about 1,000 um away round the macro, and every pin of its net
 read 0.60 ns at ss once routed (thirteenth-pass record).
@@ -837,7 +841,8 @@ wires at 0.16 fF/um. Those parasitics draw wires straight across the
 macros, so the leaf balance corrects the arrival of each leaf driver behind
 a macro by a trial global route in the clock-tree step: by the difference
 between its global-route and placement estimates, beyond the median
-difference of the other leaves. The platform's figure is 0.215 fF/um, that of met3 at
+difference of the other leaves. The trial runs once, after the copies are
+made and before the balance stages go in. The platform's figure is 0.215 fF/um, that of met3 at
 minimum width and spacing. On the clock-tree database of release 1.2 that
 figure put every sink on average 0.20 ns later than the routed tree in the
 kit's extraction at ss, and the error per sink spread over 0.56 ns, mostly

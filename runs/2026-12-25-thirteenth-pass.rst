@@ -76,6 +76,21 @@ in the trial at 8 threads as in the release run at 14. The global-route estimate
 0.03 ns worse than release 1.3's; it read -0.155 ns for a design whose
 sign-off setup was +0.148 ns.
 
+Review
+------
+
+A review of the changed clock-tree section read only the requirements and
+the specification and found seven cases (Design review, section 6). Two
+were taken into the specification's text: the order of the steps, and the
+cell of a copy (`clkbuf_16` for all 12 of release 1.4). The case of a
+builder buffer that is itself behind a macro does not occur in release
+1.4: the same corner test, run on its final database over every clock net
+between builder, tap and copy buffers, found none. The far-leaf move still
+measures straight distance, and the correction takes the median error of
+all leaves and the platform's layer capacitance in its global-route
+estimate. These are listed as weaknesses, since the routed figures of
+release 1.4 pass.
+
 Release run of 91fab07 (release 1.4)
 ------------------------------------
 
