@@ -433,10 +433,60 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 0
      - 3599.5 x 2399.0
      - release run from a clean checkout; SIGNOFF OPEN, 27 passed; open mutants; own clock check: clock-net transition 0.432 ns at ss, skew 0.486 ns, insertion 3.018 ns, all pass; own checks miss on trunk layers and landing from the order read, as listed
+   * - release 1.4 rebuilt
+     - 23e4fc0
+     - 32
+     - routed, sign-off
+     - --
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - fourteenth pass; clean run of release 1.4 with later documents: SIGNOFF OPEN, 27 passed, open mutants, as release 1.4; sign-off's clock-path slew limit tried again on it
+   * - landing-A
+     - 032efe6's RTL before its last two changes (branch)
+     - 32
+     - clock tree (scratch)
+     - -0.818 (aged, placement estimate)
+     - --
+     - --
+     - --
+     - 3599.5 x 2399.0
+     - fourteenth pass; upward pass without read-ahead: flow's repair -0.739 ns over its 0.1 ns margin, the node total from capture registers at the macro pins; not taken
+   * - landing-B
+     - as landing-A, capture registers at the logic
+     - 32
+     - clock tree (scratch)
+     - -0.494 (aged, placement estimate)
+     - --
+     - --
+     - --
+     - 3599.5 x 2399.0
+     - fourteenth pass; flow's repair -0.462 ns; worst from the child-sum select and the buffer select; not taken
+   * - landing-C
+     - 032efe6 (branch)
+     - 32
+     - global route (scratch)
+     - -0.035 (aged, placement estimate at the clock tree)
+     - --
+     - --
+     - 0
+     - 3599.5 x 2399.0
+     - fourteenth pass; child-sum select decoded ahead, the engine's own buffer select: flow's repair +0.032 ns at the clock tree and -0.036 ns at global route over its margin (release 1.4's design -0.173 ns there); taken to a full pass
+   * - landing-full
+     - 032efe6 (branch)
+     - 32
+     - routed, sign-off
+     - +0.197 (aged, sign-off)
+     - 0.0
+     - +0.063
+     - 0
+     - 3599.5 x 2399.0
+     - fourteenth pass; clean make signoff of the attempt: landing 8 to 8 from the read, 12 of 12; sign-off electrical fails on two long nets with antenna diodes (1.557 ns at ss); own clock check: clk_core skew 0.718 ns at ss (fail); not taken, kept as a patch in runs/
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
 freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
-release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the twelfth (the running-sum writes, the clock check's extraction by corner, the clock wire estimate of the tree balance, and release 1.3), the thirteenth (clock leaves behind macros, sign-off's clock-path slew limit, the landing architecture's setup budget, and release 1.4), the first to fourth full passes (the fourth record
+release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the twelfth (the running-sum writes, the clock check's extraction by corner, the clock wire estimate of the tree balance, and release 1.3), the thirteenth (clock leaves behind macros, sign-off's clock-path slew limit, the landing architecture's setup budget, and release 1.4), the fourteenth (release 1.4 rebuilt, sign-off's clock-path slew limit again, and the upward pass without read-ahead, kept as a patch), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.
