@@ -471,3 +471,24 @@ both `sorted_edges` macros (Specification, section 7.3). That holds only
 because port 1 of those macros is unused (its enable and address are tied
 to 0 at the top level), which section 7.3 implies and does not state. It
 was not changed.
+
+7 Review of the upward pass without read-ahead
+===============================================
+
+The third attempt on the up-pass landing rewrote the specification's
+section on the upward pass for an engine that reads every node from the
+order list, decides it from the order memory's capture register and reads
+a stalled node again. A review of that text read only the requirements and
+the specification of the attempt, worked the cases by hand and ran
+nothing. It found sound the step timing, the siblings, every distance of a
+parent from its closing child, hazard and credit stalls, the odd and even
+entries, the root and the end of a pass. Its twelve failing or unclear
+cases led to text on a stalled node's reads, the forwarding registers, the
+root and the stall priority, and to a printed figure of the landing counted
+from the first read of a node's word (8 to 18 cycles). The timing of the
+new one-cycle paths was judged in trials and a full pass, which missed the
+clock skew and the slew limit, so the attempt was not taken and this
+specification keeps the design of release 1.4. The cases and their answers
+are summarized in the fourteenth-pass record, and the cycle model and the coverage of
+the stall cases, which the review also named, were not taken up.
+

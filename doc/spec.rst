@@ -394,11 +394,15 @@ read data to the macros' pins in that cycle, as in the union-find hop
 (section 5.2), with a hazard compare in that path as well, and the same 5
 cycles as today for the sum, the product and the sibling loop; a node that
 must stall read again once its parent's sum is ready; and each word read
-once for each of its two entries. That architecture has not been built.
-Its path from the order macro's read data through the hazard compare to the
-weight macros' address pins, 870 to 1,350 um away, is estimated to miss
-setup in `aged` at ss by 1 ns or more, against +0.148 ns for the union-find
-hop, which has only selects in that place (thirteenth-pass record).
+once for each of its two entries. A variant was built as a third attempt.
+It decides from the order memory's capture register rather than from the
+raw read data, and takes that cycle back in the node total, which it forms
+in one cycle, with the port 1 read-data registers of the sums and pixel
+memories at the engine (fourteenth-pass record). It
+met the count from the read in a full pass, 8 cycles for every node of the
+12 runs, and setup in `aged` at ss (+0.197 ns), but the same pass missed the
+clock skew target (0.718 ns at ss) and the data slew limit on two long nets.
+It was not taken, and this section describes the design of release 1.4.
 
 5.4 Hazard stalls and worst case
 --------------------------------

@@ -24,6 +24,20 @@ listed. The RTL is frozen with the changes recorded after the freeze
 (specification, sections 5.3 and 9.1), and the outline is frozen (section
 7.1).
 
+The fourteenth pass (runs/2026-12-25-fourteenth-pass.rst) made the third
+attempt on the up-pass landing: an upward pass that reads every node from
+the order list and decides it from the order memory's capture register,
+with no read-ahead queue. Its full pass met the landing count (8 cycles
+from the read for every node of the 12 bench runs) and setup (+0.197 ns in
+`aged` at ss), but missed the `clk_core` skew (0.718 ns at ss) and
+sign-off's slew limit on two long nets with antenna diodes (1.557 ns at
+ss), which release 1.4 meets. It was not taken, so release 1.4 stays the
+release, and its changes are kept as
+runs/2026-12-25-upward-pass-without-read-ahead.patch. The same pass rebuilt
+release 1.4 from a clean checkout of 23e4fc0 with the same verdict, and
+tried the sign-off tool item again with sign-off 1.6d: the timer still does
+not apply the clock-path slew limit.
+
 The thirteenth pass (runs/2026-12-25-thirteenth-pass.rst) closed the
 clock-net transition miss of release 1.3 (0.604 ns at ss). Capture gates
 and SRAM clock buffers behind a macro now hang on a copy of their builder
@@ -57,9 +71,9 @@ mode, clocks, port skew and electrical. What fails stands in
 |---|---|---|
 | Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
 | Clock trunk layers (own check) | 2,498 and 46 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
-| Up-pass landing (own check) | 11 to 46 cycles from the order word read, against 8 | the read-ahead queue and hazard stalls ahead of the decision; 8 cycles from the decision; two attempts, and the architecture without read-ahead is estimated to miss setup by 1 ns or more |
+| Up-pass landing (own check) | 11 to 46 cycles from the order word read, against 8 | the read-ahead queue and hazard stalls ahead of the decision; 8 cycles from the decision; three attempts, the third (no read-ahead) met 8 cycles in a full pass but missed clock skew and slew there and was not taken |
 | Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
-| Clock-path slew limit in sign-off (tool) | sign-off passes clock pins up to 1.0 ns | sign-off's slew check does not apply the SDC's clock-path limit; the own clock check holds 0.6 ns and passes (0.432 ns at ss) |
+| Clock-path slew limit in sign-off (tool) | sign-off passes clock pins up to 1.0 ns | sign-off's slew check does not apply the SDC's clock-path limit (tried again with sign-off 1.6d in the fourteenth pass); the own clock check holds 0.6 ns and passes (0.432 ns at ss) |
 
 ## Targets and results
 
@@ -74,7 +88,7 @@ is an estimate.
 | Throughput | 10,000 cycles per tile | 7,280 cycles per tile, worst workload tile 7,450 | `make bench` |
 | Worst tile (chain tree) | stated in the specification | 13,597 cycles at 64 buckets | bench run `+test=adversarial` |
 | Accuracy of filled pixels | within 0.25 of the exact filter, median 1/16 | missed: max 0.671, largest tile median 0.242 (open) | `model/format_study.txt` |
-| Up-pass landing | within 8 cycles of the order-list read | 11 to 46 cycles, 0 of 12 runs pass (open); 8 cycles from the decision for every node | `make landing` |
+| Up-pass landing | within 8 cycles of the order-list read | 11 to 46 cycles, 0 of 12 runs pass (open); 8 cycles from the decision for every node; the attempt kept as a patch gives 8 to 8 | `make landing` |
 | Cells | about 36,000 planned | 47,098 after synthesis at `BUCKETS` = 32, which the design needs (specification, section 1) | sign-off `size` |
 | Outline (frozen) | 3:2 box without the northeast 0.4 W x 0.5 H, 46% | W 3599.5 um, H 2399.04 um (8,635,344 um2), notch from x 2159.7 um, y 1199.52 um | `make check-floorplan`, sign-off `goals` |
 | Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | `make mutants` |
@@ -148,7 +162,7 @@ inputs changed.
 | `scripts/` | own checks (floorplan, clock tree, scan shift, four-state), supply feed points and layout pictures |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | specification, interface, design review, integration datasheet and results |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the patch of a design attempt that was not taken |
 
 ## Release 1.4
 
@@ -162,8 +176,8 @@ section Status, as `signoff/pending` lists them. The hand-off views of
 `make views`, their comparisons (`make views-compare`) and the figures of
 the integration datasheet and the results document come from the build of
 that run. Later commits change run records, documents, the open-item list,
-the README and one comment of the clock-tree script, and nothing that the
-flow produces.
+the README and one comment of the clock-tree script, and add the patch of
+a design attempt that was not taken, and nothing that the flow produces.
 
 Release 1.3 was commit 7143371 (runs/2026-12-25-twelfth-pass.rst),
 release 1.2 commit 61e4876 (runs/2026-12-25-eleventh-pass.rst),
