@@ -48,11 +48,16 @@ foreach inst [$block getInsts] {
     set edge [lindex [lsort -integer -stride 2 -index 0 $to_edge] 1]
 
     # Capture register, directly on the pin or behind buffers that
-    # timing-driven global placement kept, which then go along with it
+    # timing-driven global placement kept, which then go along with it.
+    # Port 1 read data of the sums and of the pixel buffers feed the node
+    # total, which has one cycle after the capture, so those registers stay
+    # where placement put them, at the logic, and the pin gets a buffer.
     set capture ""
     set chain {}
     set stage $net
-    for {set depth 0} {$depth < 4 && $capture eq ""} {incr depth} {
+    set at_logic [expr {[lsearch -exact {u_sums_0/u_macro u_sums_1/u_macro u_pixels_0/u_macro u_pixels_1/u_macro} [$inst getName]] >= 0 &&
+                        [string match dout1* [[$iterm getMTerm] getName]]}]
+    for {set depth 0} {$depth < 4 && $capture eq "" && !$at_logic} {incr depth} {
       set sinks [lmap pin [$stage getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
       set found ""
       foreach sink $sinks {

@@ -89,10 +89,11 @@ module aggregation #(
     logic                finished;
 
     // ---------------------------------------------------------------------------
-    // Order queue
+    // Downward order queue
     // ---------------------------------------------------------------------------
-    // Order words are read ahead, two entries per word. Each entry is kept
-    // with its parent node, which the hazard compare needs early in the cycle.
+    // Downward, order words are read ahead, two entries per word. Each entry
+    // is kept with its parent node, which the hazard compare needs early in
+    // the cycle.
     typedef struct packed {
         logic       root;
         logic       first;
@@ -112,7 +113,7 @@ module aggregation #(
     logic [2:0]          word_valid;
     logic                pop;
 
-    assign word_issue = running & (words_left != 0) & (queue_level <= 4'(QUEUE_DEPTH - 2));
+    assign word_issue = running & ~upward & (words_left != 0) & (queue_level <= 4'(QUEUE_DEPTH - 2));
 
     function automatic entry_t unpack_entry(input logic [15:0] half);
         entry_t result;
@@ -132,9 +133,8 @@ module aggregation #(
     entry_t              early_entry;
     entry_t              late_entry;
 
-    // upward takes the odd entry of a word first
-    assign early_entry = upward ? unpack_entry(order_p1_rdata[31:16]) : unpack_entry(order_p1_rdata[15:0]);
-    assign late_entry  = upward ? unpack_entry(order_p1_rdata[15:0]) : unpack_entry(order_p1_rdata[31:16]);
+    assign early_entry = unpack_entry(order_p1_rdata[15:0]);
+    assign late_entry  = unpack_entry(order_p1_rdata[31:16]);
 
     // The entries are reset because the decision reads the head before the
     // first word arrives, and its fields enter the reset pipeline stages.
@@ -150,13 +150,35 @@ module aggregation #(
     end
 
     // ---------------------------------------------------------------------------
+    // Upward order reads
+    // ---------------------------------------------------------------------------
+    // Upward, every entry has a read of its own, one per cycle, and the node
+    // is decided straight from the capture register of the order memory.
+    typedef struct packed {
+        logic       valid;
+        logic [9:0] index;
+    } fetch_t;
+
+    fetch_t              fetch_1;
+    fetch_t              fetch_2;
+    fetch_t              retry;
+    fetch_t              issue;
+    logic [9:0]          fetch_index;
+    logic                fetch_more;
+    entry_t              fetched;
+
+    assign fetched = unpack_entry(fetch_2.index[0] ? order_p1_rdata[31:16] : order_p1_rdata[15:0]);
+
+    // ---------------------------------------------------------------------------
     // Decision
     // ---------------------------------------------------------------------------
+    entry_t              queued;
     entry_t              head;
     logic                have;
 
-    assign head = queue[queue_read];
-    assign have = running & (queue_count != 0);
+    assign queued = queue[queue_read];
+    assign head   = upward ? fetched : queued;
+    assign have   = running & (upward ? fetch_2.valid : (queue_count != 0));
 
     // Nodes decided in the last cycles: upward keeps the parent of each group
     // that a node closes, downward the node itself.
@@ -165,7 +187,9 @@ module aggregation #(
     logic [9:0]          match_key;
     logic [RECENT:1]     match;
 
-    assign match_key = upward ? head.node : head.parent;
+    // Upward the key bypasses the head select and the parent adder, because
+    // this compare lies on the path from the order data to the macro pins.
+    assign match_key = upward ? fetched.node : queued.parent;
 
     always_comb begin
         for (int k = 1; k <= RECENT; k++) begin
@@ -173,11 +197,13 @@ module aggregation #(
         end
     end
 
-    // Upward, the group sum of a parent sits in the result register eight
-    // cycles after its closing child was decided, and its write reaches the
-    // sums port in the same cycle, so a parent decided eight cycles later
-    // reads it from memory. Downward, a result sits in the accumulator ten
-    // cycles after its node and is written one cycle later.
+    // Upward, the closing child of a group is written six cycles after its
+    // decision, and its group sum sits in the result register in that cycle.
+    // The parent takes the sum two cycles after its own decision, so it
+    // forwards when decided four to six cycles after the closing child and
+    // reads its word from memory from seven cycles on. Downward, a result
+    // sits in the accumulator ten cycles after its node and is written one
+    // cycle later.
     logic                hazard_stall;
     logic [2:0]          source;
 
@@ -185,12 +211,12 @@ module aggregation #(
         hazard_stall = 1'b0;
         source       = FROM_MEMORY;
         if (upward) begin
-            hazard_stall = |match[4:1];
-            if (match[5]) begin
+            hazard_stall = |match[3:1];
+            if (match[4]) begin
                 source = FROM_RESULT;
-            end else if (match[6]) begin
+            end else if (match[5]) begin
                 source = FROM_HIST_1;
-            end else if (match[7]) begin
+            end else if (match[6]) begin
                 source = FROM_HIST_2;
             end
         end else if (!head.first) begin
@@ -239,10 +265,30 @@ module aggregation #(
 
     logic                skip_root;
     logic                decide;
+    logic                stall;
+    logic                stall_late;
 
-    assign skip_root = have & ~upward & head.root;
-    assign decide    = have & ~skip_root & ~hazard_stall & ~credit_stall & ~(~upward & late_blocks);
-    assign pop       = decide | skip_root;
+    assign skip_root  = have & ~upward & head.root;
+    assign decide     = have & ~skip_root & ~hazard_stall & ~credit_stall & ~(~upward & late_blocks);
+    assign pop        = ~upward & (decide | skip_root);
+    assign stall      = upward & have & (hazard_stall | credit_stall);
+    assign stall_late = stall & match[1];
+
+    // A node that stalls is read again, and the read behind it is dropped.
+    // The new read is decided two cycles later, or three when the closing
+    // child was decided in the cycle before, so that it meets the forwarding
+    // window. A credit stall simply reads again until a credit is free.
+    always_comb begin
+        if (stall) begin
+            issue.valid = ~stall_late;
+            issue.index = fetch_2.index;
+        end else if (retry.valid) begin
+            issue = retry;
+        end else begin
+            issue.valid = running & upward & fetch_more;
+            issue.index = fetch_index;
+        end
+    end
 
     // ---------------------------------------------------------------------------
     // Reads at the decision
@@ -318,8 +364,11 @@ module aggregation #(
     logic [7:0]          scale_factor;
     logic [16:0]         keep_factor;
 
-    assign edge_half_word = stage[3].edge_half ? weights_p1_rdata[31:16] : weights_p1_rdata[15:0];
-    assign edge_weight    = stage[3].edge_byte ? edge_half_word[15:8] : edge_half_word[7:0];
+    stage_t              lookup;
+
+    assign lookup         = upward ? stage[2] : stage[3];
+    assign edge_half_word = lookup.edge_half ? weights_p1_rdata[31:16] : weights_p1_rdata[15:0];
+    assign edge_weight    = lookup.edge_byte ? edge_half_word[15:8] : edge_half_word[7:0];
     assign bucket         = edge_weight[BUCKET_W-1:0];
     assign similarity     = similarity_table[bucket*8 +: 8];
 
@@ -336,7 +385,7 @@ module aggregation #(
     // of the multipliers.
     always_ff @(posedge clk) begin
         if (upward) begin
-            scale_factor <= (stage[4].valid & ~stage[4].root) ? similarity_4 : 8'd0;
+            scale_factor <= (stage[2].valid & ~stage[2].root) ? similarity : 8'd0;
             keep_factor  <= '0;
         end else begin
             scale_factor <= stage[6].valid ? similarity_6 : 8'd0;
@@ -365,77 +414,39 @@ module aggregation #(
     // ---------------------------------------------------------------------------
     logic [WORD_W-1:0]   own_pair;
     logic [WORD_W-1:0]   child_sum;
-    logic [WORD_W-1:0]   own_sum_word;
-
-    assign own_pair     = pixels_p1_rdata[7] ? {EXP_W'(BIAS), {FRAC_W{1'b0}}, NUM_W'(pixels_p1_rdata[6:0]) << GUARD} : '0;
-    assign own_sum_word = stage[3].node[0] ? sums_1_p1_rdata : sums_0_p1_rdata;
-
-    always_comb begin
-        case (stage[3].source)
-            FROM_RESULT: child_sum = result;
-            FROM_HIST_1: child_sum = history_1;
-            FROM_HIST_2: child_sum = history_2;
-            FROM_HIST_3: child_sum = history_3;
-            default:     child_sum = own_sum_word;
-        endcase
-    end
-
-    logic [EXP_W-1:0]    align_big_exp;
-    logic [FRAC_W:0]     align_big_den;
-    logic [NUM_W-1:0]    align_big_num;
-    logic [FRAC_W:0]     align_small_den;
-    logic [NUM_W-1:0]    align_small_num;
-    logic                align_den_round;
-    logic                align_num_round;
-
-    pair_align #(
-        .EXP_W  (EXP_W),
-        .FRAC_W (FRAC_W),
-        .NUM_W  (NUM_W)
-    ) u_total_align (
-        .first     (own_pair),
-        .second    (child_sum),
-        .big_exp   (align_big_exp),
-        .big_den   (align_big_den),
-        .big_num   (align_big_num),
-        .small_den (align_small_den),
-        .small_num (align_small_num),
-        .den_round (align_den_round),
-        .num_round (align_num_round)
-    );
-
-    logic [EXP_W-1:0]    total_big_exp;
-    logic [FRAC_W:0]     total_big_den;
-    logic [NUM_W-1:0]    total_big_num;
-    logic [FRAC_W:0]     total_small_den;
-    logic [NUM_W-1:0]    total_small_num;
-    logic                total_den_round;
-    logic                total_num_round;
     logic [WORD_W-1:0]   total;
 
+    assign own_pair = pixels_p1_rdata[7] ? {EXP_W'(BIAS), {FRAC_W{1'b0}}, NUM_W'(pixels_p1_rdata[6:0]) << GUARD} : '0;
+
+    // The child sum select is decoded one cycle ahead into registers without
+    // a reset, because the node total has one cycle from its operands.
+    logic                take_result;
+    logic                take_history_1;
+    logic                take_history_2;
+    logic                take_sums_0;
+    logic                take_sums_1;
+
     always_ff @(posedge clk) begin
-        total_big_exp   <= align_big_exp;
-        total_big_den   <= align_big_den;
-        total_big_num   <= align_big_num;
-        total_small_den <= align_small_den;
-        total_small_num <= align_small_num;
-        total_den_round <= align_den_round;
-        total_num_round <= align_num_round;
+        take_result    <= stage[1].source == FROM_RESULT;
+        take_history_1 <= stage[1].source == FROM_HIST_1;
+        take_history_2 <= stage[1].source == FROM_HIST_2;
+        take_sums_0    <= stage[1].source == FROM_MEMORY & ~stage[1].node[0];
+        take_sums_1    <= stage[1].source == FROM_MEMORY & stage[1].node[0];
     end
 
-    pair_sum #(
+    assign child_sum = ({WORD_W{take_result}} & result) | ({WORD_W{take_history_1}} & history_1) |
+                       ({WORD_W{take_history_2}} & history_2) | ({WORD_W{take_sums_0}} & sums_0_p1_rdata) |
+                       ({WORD_W{take_sums_1}} & sums_1_p1_rdata);
+
+    // Same adder as the sibling loop, so the total takes one cycle.
+    pair_add #(
         .EXP_W  (EXP_W),
         .FRAC_W (FRAC_W),
         .NUM_W  (NUM_W)
-    ) u_total_sum (
-        .big_exp   (total_big_exp),
-        .big_den   (total_big_den),
-        .big_num   (total_big_num),
-        .small_den (total_small_den),
-        .small_num (total_small_num),
-        .den_round (total_den_round),
-        .num_round (total_num_round),
-        .sum       (total)
+    ) u_total (
+        .first  (own_pair),
+        .second (child_sum),
+        .sum    (total)
     );
 
     // ---------------------------------------------------------------------------
@@ -450,7 +461,7 @@ module aggregation #(
     logic [WORD_W-1:0]   operand_next;
 
     always_ff @(posedge clk) begin
-        up_value_4 <= own_sum_word;
+        up_value_4 <= stage[3].node[0] ? sums_1_p1_rdata : sums_0_p1_rdata;
         up_value_5 <= up_value_4;
     end
 
@@ -537,7 +548,7 @@ module aggregation #(
     logic [WORD_W-1:0]   loop_first;
     logic [WORD_W-1:0]   loop_second;
 
-    assign loop        = upward ? stage[7] : stage[9];
+    assign loop        = upward ? stage[5] : stage[9];
     assign loop_valid  = loop.valid & ~loop.root;
     assign loop_first  = acc | kept;
     assign loop_second = scaled;
@@ -563,7 +574,7 @@ module aggregation #(
 
     // Upward, every child writes the sum of its group so far to its parent's
     // word, straight from the adder and beside the result register, so that
-    // each contribution lands 8 cycles after its own decision; the closing
+    // each contribution lands 6 cycles after its own decision. The closing
     // child's write carries the whole group sum. Downward results are written
     // from the result register one cycle after the loop.
     stage_t              last;
@@ -585,8 +596,8 @@ module aggregation #(
     logic [1:0]          group_write;
     logic [1:0]          result_write;
 
-    assign result_push[0] = upward & stage[5].valid & ~stage[5].node[0];
-    assign result_push[1] = upward & stage[5].valid & stage[5].node[0];
+    assign result_push[0] = upward & stage[3].valid & ~stage[3].node[0];
+    assign result_push[1] = upward & stage[3].valid & stage[3].node[0];
 
     always_comb begin
         for (int b = 0; b < 2; b++) begin
@@ -599,7 +610,7 @@ module aggregation #(
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
             if (result_push[b]) begin
-                result_words[b][result_tail[b]]  <= stage[5].node[9:1];
+                result_words[b][result_tail[b]]  <= stage[3].node[9:1];
                 result_values[b][result_tail[b]] <= operand;
             end
         end
@@ -608,9 +619,12 @@ module aggregation #(
     // ---------------------------------------------------------------------------
     // Memory requests
     // ---------------------------------------------------------------------------
-    // Every request leaves from a register, one cycle after its decision, so
-    // read data returns three cycles after the decision. Port 0 carries the
-    // writes and, downward, parent reads in cycles without a write.
+    // Upward, the reads of the decided node and the next order read go to the
+    // macro pins in the decision cycle, so the macros sample them at its end
+    // and read data returns two cycles after the decision. Downward, every
+    // request leaves from a register one cycle after its decision, and read
+    // data returns three cycles after it. Port 0 carries the writes and,
+    // downward, parent reads in cycles without a write.
     logic [1:0]          write_enable;
     logic [1:0]          late_first_port;
     logic [1:0]          late_second_port;
@@ -646,18 +660,51 @@ module aggregation #(
         end
     end
 
+    // downward read requests
+    logic                order_request_en;
+    logic [8:0]          order_request_addr;
+    logic                weights_request_en;
+    logic [8:0]          weights_request_addr;
+    logic [1:0]          sums_request_en;
+    logic [8:0]          sums_request_addr [2];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            order_p1_en     <= 1'b0;
-            order_p1_addr   <= '0;
-            weights_p1_en   <= 1'b0;
-            weights_p1_addr <= '0;
-            pixels_p1_en    <= 1'b0;
-            pixels_p1_addr  <= '0;
-            sums_0_p1_en    <= 1'b0;
-            sums_0_p1_addr  <= '0;
-            sums_1_p1_en    <= 1'b0;
-            sums_1_p1_addr  <= '0;
+            order_request_en     <= 1'b0;
+            order_request_addr   <= '0;
+            weights_request_en   <= 1'b0;
+            weights_request_addr <= '0;
+            sums_request_en      <= '0;
+            for (int b = 0; b < 2; b++) begin
+                sums_request_addr[b] <= '0;
+            end
+        end else begin
+            order_request_en     <= word_issue;
+            order_request_addr   <= word_issue ? word_address : '0;
+            weights_request_en   <= decide & ~upward & ~head.root;
+            weights_request_addr <= (decide & ~upward & ~head.root) ? edge_pixel[9:1] : '0;
+            for (int b = 0; b < 2; b++) begin
+                sums_request_en[b]   <= (~upward & own_fire[b]) | late_second_port[b];
+                sums_request_addr[b] <= (~upward & own_fire[b]) ? head.node[9:1] : (late_second_port[b] ? late_read[3].word : '0);
+            end
+        end
+    end
+
+    // read ports
+    assign order_p1_en     = upward ? issue.valid : order_request_en;
+    assign order_p1_addr   = upward ? issue.index[9:1] : order_request_addr;
+    assign weights_p1_en   = upward ? (decide & ~head.root) : weights_request_en;
+    assign weights_p1_addr = upward ? edge_pixel[9:1] : weights_request_addr;
+    assign pixels_p1_en    = decide & upward;
+    assign pixels_p1_addr  = head.node;
+    assign sums_0_p1_en    = upward ? own_fire[0] : sums_request_en[0];
+    assign sums_0_p1_addr  = upward ? head.node[9:1] : sums_request_addr[0];
+    assign sums_1_p1_en    = upward ? own_fire[1] : sums_request_en[1];
+    assign sums_1_p1_addr  = upward ? head.node[9:1] : sums_request_addr[1];
+
+    // write ports
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             sums_0_p0_en    <= 1'b0;
             sums_0_p0_we    <= 1'b0;
             sums_0_p0_wmask <= '0;
@@ -669,23 +716,6 @@ module aggregation #(
             sums_1_p0_addr  <= '0;
             sums_1_p0_wdata <= '0;
         end else begin
-            // order words
-            order_p1_en   <= word_issue;
-            order_p1_addr <= word_issue ? word_address : '0;
-
-            // edge weight and pixel of the decided node
-            weights_p1_en   <= decide & ~head.root;
-            weights_p1_addr <= (decide & ~head.root) ? edge_pixel[9:1] : '0;
-            pixels_p1_en    <= decide & upward;
-            pixels_p1_addr  <= (decide & upward) ? head.node : '0;
-
-            // own sum, or a late parent read on port 1
-            sums_0_p1_en   <= own_fire[0] | late_second_port[0];
-            sums_0_p1_addr <= own_fire[0] ? head.node[9:1] : (late_second_port[0] ? late_read[3].word : '0);
-            sums_1_p1_en   <= own_fire[1] | late_second_port[1];
-            sums_1_p1_addr <= own_fire[1] ? head.node[9:1] : (late_second_port[1] ? late_read[3].word : '0);
-
-            // writes, or a late parent read on port 0
             sums_0_p0_en    <= write_next[0] | late_first_port[0];
             sums_0_p0_we    <= write_next[0];
             sums_0_p0_wmask <= write_next[0] ? 4'b1111 : 4'b0000;
@@ -703,6 +733,7 @@ module aggregation #(
     // Control registers
     // ---------------------------------------------------------------------------
     logic                any_stage;
+    logic                any_fetch;
     logic                any_late;
     logic                any_result;
 
@@ -713,9 +744,10 @@ module aggregation #(
         end
     end
 
+    assign any_fetch      = fetch_1.valid | fetch_2.valid | retry.valid;
     assign any_late       = late_read[1].valid | late_read[2].valid | late_read[3].valid;
     assign any_result     = (result_count[0] != 0) | (result_count[1] != 0);
-    assign pipeline_empty = ~any_stage & ~any_late & ~any_result & (write_enable == 2'b00);
+    assign pipeline_empty = ~any_stage & ~any_fetch & ~any_late & ~any_result & (write_enable == 2'b00);
     assign finished       = running & (taken == 11'(NODES)) & pipeline_empty;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -727,6 +759,11 @@ module aggregation #(
             words_left   <= '0;
             word_address <= '0;
             word_valid   <= '0;
+            fetch_1      <= '0;
+            fetch_2      <= '0;
+            retry        <= '0;
+            fetch_index  <= '0;
+            fetch_more   <= 1'b0;
             queue_read   <= '0;
             queue_write  <= '0;
             queue_count  <= '0;
@@ -756,27 +793,41 @@ module aggregation #(
                 upward       <= start_up;
                 taken        <= '0;
                 words_left   <= 10'd512;
-                word_address <= start_up ? 9'd511 : 9'd0;
+                word_address <= 9'd0;
+                fetch_index  <= 10'(NODES - 1);
+                fetch_more   <= start_up;
             end else if (finished) begin
                 running <= 1'b0;
                 done    <= 1'b1;
             end
 
-            // order words
+            // downward order words
             word_valid <= {word_valid[1:0], word_issue};
             if (word_issue) begin
                 words_left   <= words_left - 10'd1;
-                word_address <= upward ? word_address - 9'd1 : word_address + 9'd1;
+                word_address <= word_address + 9'd1;
             end
             if (word_valid[2]) begin
                 queue_write <= queue_write + 3'd2;
             end
             if (pop) begin
                 queue_read <= queue_read + 3'd1;
-                taken      <= taken + 11'd1;
             end
             queue_count <= queue_count + (word_valid[2] ? 4'd2 : 4'd0) - 4'(pop);
             queue_level <= queue_level + (word_issue ? 4'd2 : 4'd0) - 4'(pop);
+            if (decide | skip_root) begin
+                taken <= taken + 11'd1;
+            end
+
+            // upward order reads
+            fetch_1           <= issue;
+            fetch_2           <= stall ? '0 : fetch_1;
+            retry.valid       <= stall_late;
+            retry.index       <= fetch_2.index;
+            if (issue.valid) begin
+                fetch_index <= issue.index - 10'd1;
+                fetch_more  <= issue.index != 10'd0;
+            end
 
             // decision history
             recent_valid[1] <= decide & (upward ? (head.first & ~head.root) : 1'b1);

@@ -554,8 +554,27 @@ module sawatch_dpu #(
   logic        aggregation_sums_1_p1_en;
   logic [8:0]  aggregation_sums_1_p1_addr;
 
-  assign aggregation_weights_rdata = traverse_buffer ? weights_1_p1_rdata : weights_0_p1_rdata;
-  assign aggregation_pixels_rdata  = traverse_buffer ? pixels_1_p1_rdata : pixels_0_p1_rdata;
+  // The engine selects its buffer by a copy of its own, because the node
+  // total has one cycle from these capture registers. The copy lags by one
+  // cycle, and the engine starts thousands of cycles after the buffer
+  // changes, so it always equals the original while the engine reads.
+  logic        aggregation_buffer;
+
+  always_ff @(posedge clk_core) begin
+    aggregation_buffer <= traverse_buffer;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_core) begin
+    if (aggregating === 1'b1) begin
+      assert (aggregation_buffer === traverse_buffer)
+        else $error("aggregation engine reads with a stale buffer select");
+    end
+  end
+`endif
+
+  assign aggregation_weights_rdata = aggregation_buffer ? weights_1_p1_rdata : weights_0_p1_rdata;
+  assign aggregation_pixels_rdata  = aggregation_buffer ? pixels_1_p1_rdata : pixels_0_p1_rdata;
 
   aggregation #(
     .BUCKETS (BUCKETS),

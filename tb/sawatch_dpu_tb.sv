@@ -265,7 +265,7 @@ module sawatch_dpu_tb;
 `ifdef UPWARD_LANDING
     upward_landing::report();
     if (upward_landing::failures() != 0)
-      fail($sformatf("%0d upward pass nodes missed the landing limit of %0d cycles, %0d faults in the order list reads",
+      fail($sformatf("%0d upward pass nodes missed the landing limit of %0d cycles, %0d faults in the order reads, decisions or sums writes",
                      upward_landing::misses, upward_landing::LIMIT, upward_landing::faults));
     if (upward_landing::passes < tiles_checked + tiles_generic)
       fail($sformatf("the landing monitor saw %0d upward passes for %0d tiles", upward_landing::passes, tiles_checked + tiles_generic));

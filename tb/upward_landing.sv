@@ -7,7 +7,10 @@ package upward_landing;
 
   localparam int LIMIT      = 8;
   localparam int NODES      = 1024;
+  localparam int NON_ROOTS  = NODES - 1;
   localparam int PRINTS_MAX = 20;
+  localparam int READS_KEPT = 8;
+  localparam int READ_SPAN  = 64;
 
   // memory roles
   localparam int OTHER  = 0;
@@ -22,23 +25,43 @@ package upward_landing;
   // the macro models read the number of the edge at which they sample.
   longint cycle;
 
-  // pass tracking
-  bit     in_pass;
-  int     next_word;
-  bit     held;
-  longint held_cycle;
-  logic [31:0] held_data;
-  int     pass_roots;
+  // latest reads of each node's order word, kept across passes
+  longint      last_read  [NODES];
+  longint      prior_read [NODES];
+  longint      recent_reads [NODES][READS_KEPT];
+  bit          odd_entry  [NODES];
+  logic [15:0] entry_of   [NODES];
 
-  // nodes waiting for their parent's word
+  // odd entry whose sibling's read is still to be told apart
+  int     sibling_node;
+  longint sibling_cycle;
+  longint sibling_read;
+
+  // runs of reads of word 511, where an upward pass can begin
+  bit     in_run;
+  bit     run_seen;
+  longint run_start;
+  longint previous_read;
+
+  // pass in flight
+  bit     in_pass;
+  bit     root_decided;
+  longint pass_start;
+  int     pass_nodes;
+  int     pass_roots;
+  bit     decided_in_pass [NODES];
+  bit     own_written     [NODES];
+
+  // children waiting for their parent's word
   bit     waiting      [NODES];
   int     parent_of    [NODES];
   longint read_cycle   [NODES];
+  longint first_cycle  [NODES];
   longint decide_cycle [NODES];
   int     rank         [NODES];
   int     arrived      [NODES];
   int     written      [NODES];
-  int     outstanding;
+  int     pending      [NODES];
 
   // results
   int     passes;
@@ -57,6 +80,11 @@ package upward_landing;
   int     decision_best;
   int     decision_worst;
   int     decision_worst_node;
+  int     first_judged;
+  int     first_over;
+  int     first_best;
+  int     first_worst;
+  int     first_worst_node;
 
   // ============================================================================
   // Setup
@@ -68,19 +96,29 @@ package upward_landing;
       rank[node]         = 0;
       arrived[node]      = 0;
       written[node]      = 0;
+      pending[node]      = 0;
     end
-    outstanding = 0;
+  endfunction
+
+  function automatic void clear_pass();
+    for (int node = 0; node < NODES; node++) begin
+      decided_in_pass[node] = 1'b0;
+      own_written[node]     = 1'b0;
+    end
+    pass_nodes   = 0;
+    pass_roots   = 0;
+    root_decided = 1'b0;
   endfunction
 
   function automatic void start();
     active       = 1'b1;
     cycle        = 0;
+    in_run        = 1'b0;
+    run_seen      = 1'b0;
+    run_start     = 0;
+    previous_read = -1;
     in_pass      = 1'b0;
-    next_word    = 0;
-    held         = 1'b0;
-    held_cycle   = 0;
-    held_data    = '0;
-    pass_roots   = 0;
+    pass_start   = 0;
     passes       = 0;
     judged       = 0;
     misses       = 0;
@@ -97,7 +135,22 @@ package upward_landing;
     decision_best       = -1;
     decision_worst      = -1;
     decision_worst_node = 0;
+    first_judged        = 0;
+    first_over          = 0;
+    first_best          = -1;
+    first_worst         = -1;
+    first_worst_node    = 0;
+    for (int node = 0; node < NODES; node++) begin
+      for (int slot = 0; slot < READS_KEPT; slot++)
+        recent_reads[node][slot] = -1;
+      last_read[node]  = -1;
+      prior_read[node] = -1;
+      odd_entry[node]  = 1'b0;
+      entry_of[node]   = '0;
+    end
+    sibling_cycle = -1;
     clear_waiting();
+    clear_pass();
   endfunction
 
   function automatic bit holds(input string text, input string part);
@@ -123,22 +176,26 @@ package upward_landing;
   // ============================================================================
   // Reporting
   // ============================================================================
+  function automatic void say(input string message);
+    if (printed < PRINTS_MAX)
+      $display("ERROR upward landing: %s", message);
+    else if (printed == PRINTS_MAX)
+      $display("NOTE upward landing: further misses and faults are counted but not printed");
+    printed++;
+  endfunction
+
+  function automatic void print(input int node, input int parent, input longint read_at, input string landing);
+    say($sformatf("node %0d, parent %0d, order read in cycle %0d, %s", node, parent, read_at, landing));
+  endfunction
+
   function automatic void miss(input int node, input int parent, input longint read_at, input string landing);
     misses++;
     print(node, parent, read_at, landing);
   endfunction
 
-  function automatic void print(input int node, input int parent, input longint read_at, input string landing);
-    if (printed < PRINTS_MAX)
-      $display("ERROR upward landing: node %0d, parent %0d, order read in cycle %0d, %s", node, parent, read_at, landing);
-    else if (printed == PRINTS_MAX)
-      $display("NOTE upward landing: further misses are counted but not printed");
-    printed++;
-  endfunction
-
   function automatic void fault(input string message);
     faults++;
-    $display("ERROR upward landing: %s", message);
+    say(message);
   endfunction
 
   // Nodes still waiting more than LIMIT cycles after their read have missed.
@@ -156,6 +213,11 @@ package upward_landing;
 
   function automatic void report();
     settle();
+    if (first_worst < 0)
+      $display("UPWARD LANDING FROM FIRST READ no node judged");
+    else
+      $display("UPWARD LANDING FROM FIRST READ %0d nodes landed in %0d to %0d cycles after the first read of their word in the pass, worst node %0d, %0d over %0d cycles (figure only)",
+               first_judged, first_best, first_worst, first_worst_node, first_over, LIMIT);
     if (decision_worst < 0)
       $display("UPWARD LANDING FROM DECISION no node judged");
     else
@@ -174,26 +236,146 @@ package upward_landing;
   endfunction
 
   // ============================================================================
-  // Events
+  // Passes
   // ============================================================================
+  // The first upward decision opens the pass. It starts at the first read of
+  // the latest run of reads of word 511, which may take in the tree walk's
+  // last read of that word as well.
+  function automatic void open_pass();
+    settle();
+    clear_pass();
+    passes++;
+    in_pass    = 1'b1;
+    pass_start = run_start;
+    run_seen   = 1'b0;
+  endfunction
+
+  // The first order read after the root's decision closes the pass. Children
+  // still waiting are judged by later writes until the next pass opens.
+  function automatic void close_pass();
+    if (pass_nodes != NON_ROOTS || pass_roots != 1)
+      fault($sformatf("upward pass %0d closing in cycle %0d decided %0d of the %0d non-root nodes and %0d roots",
+                      passes, cycle, pass_nodes, NON_ROOTS, pass_roots));
+    in_pass      = 1'b0;
+    root_decided = 1'b0;
+    run_seen     = 1'b0;
+  endfunction
+
   // A core reset ends the pass in flight, and its tile is discarded.
   function automatic void core_reset();
     for (int node = 0; node < NODES; node++)
       discarded += int'(waiting[node]);
     clear_waiting();
-    in_pass = 1'b0;
-    held    = 1'b0;
+    clear_pass();
+    in_pass       = 1'b0;
+    in_run        = 1'b0;
+    run_seen      = 1'b0;
+    sibling_cycle = -1;
   endfunction
 
-  function automatic void take_entry(input logic [15:0] entry, input longint read_at);
+  // ============================================================================
+  // Order reads
+  // ============================================================================
+  // Upward, a word is read once for each of its two entries, and a node that
+  // stalls has its word read again, so every read is kept by node and only
+  // the latest one counts. Downward passes and the tree walk are recorded in
+  // the same way, and no upward decision follows them.
+  function automatic void order_read(input logic [8:0] word, input logic [31:0] data);
+    if (!active || $isunknown(word))
+      return;
+
+    if (in_pass && root_decided)
+      close_pass();
+
+    // A run of reads of word 511 ends at any other read or at a gap, since
+    // an upward pass begins with reads in consecutive cycles.
+    if (word == 9'd511) begin
+      if (!in_run || previous_read != cycle - 1)
+        run_start = cycle;
+      in_run   = 1'b1;
+      run_seen = 1'b1;
+    end else
+      in_run = 1'b0;
+
+    previous_read = cycle;
+    if ($isunknown(data))
+      return;
+
+    if (sibling_cycle == cycle && int'(data[25:16]) == sibling_node)
+      read_cycle[sibling_node] = sibling_read;
+    sibling_cycle = -1;
+
+    note_read(data[31:16], 1'b1);
+    note_read(data[15:0], 1'b0);
+  endfunction
+
+  function automatic void note_read(input logic [15:0] entry, input bit odd);
     int node;
-    int parent;
 
     node = int'(entry[9:0]);
-    if (entry[13]) begin
-      pass_roots++;
+    for (int slot = READS_KEPT - 1; slot > 0; slot--)
+      recent_reads[node][slot] = recent_reads[node][slot - 1];
+    recent_reads[node][0] = cycle;
+    prior_read[node] = (last_read[node] == cycle - 1) ? last_read[node] : -1;
+    last_read[node]  = cycle;
+    odd_entry[node]  = odd;
+    entry_of[node]   = entry;
+  endfunction
+
+  // ============================================================================
+  // Decisions
+  // ============================================================================
+  // The bench reports each upward decision, sampled before the edge that
+  // ends the decision cycle, with that edge's number. The read at that edge
+  // comes after this call, so the latest read seen here is the last one
+  // whose data the decision could have used, and the landing counts from it.
+  // A design that reads the word again without using the data is counted
+  // from that later read, which this monitor cannot tell apart.
+  //
+  // An odd entry is read just ahead of its even sibling. Where the decision
+  // comes two or more cycles after the read, the sibling's read falls in
+  // between, so a read of the same word one cycle after another is taken as
+  // the sibling's, and the odd entry counts from the read before it. If the
+  // word is read once more at the decision edge, the sibling's read is still
+  // to come and the later read counts after all. A design that decides one
+  // cycle after the read and reads a stalled odd entry again in the very
+  // next cycle, with no read at its decision edge, is counted one cycle long.
+  function automatic void decided(input logic [9:0] node_bits);
+    int          node;
+    int          parent;
+    logic [15:0] entry;
+
+    if (!active || $isunknown(node_bits))
+      return;
+    node = int'(node_bits);
+
+    if (!in_pass) begin
+      if (!run_seen) begin
+        fault($sformatf("node %0d decided upward in cycle %0d with no read of order word 511 before it", node, cycle));
+        return;
+      end
+      open_pass();
+    end
+
+    if (decided_in_pass[node]) begin
+      fault($sformatf("node %0d decided twice in upward pass %0d, again in cycle %0d", node, passes, cycle));
       return;
     end
+    decided_in_pass[node] = 1'b1;
+
+    if (last_read[node] < pass_start) begin
+      fault($sformatf("node %0d decided in cycle %0d with no read of its order word in upward pass %0d", node, cycle, passes));
+      return;
+    end
+
+    entry = entry_of[node];
+    if (entry[13]) begin
+      pass_roots++;
+      root_decided = 1'b1;
+      return;
+    end
+    pass_nodes++;
+
     case (entry[11:10])
       2'd0:    parent = node - 1;
       2'd1:    parent = node - 32;
@@ -204,95 +386,45 @@ package upward_landing;
       fault($sformatf("node %0d has its parent outside the tile", node));
       return;
     end
-    if (waiting[node]) begin
-      fault($sformatf("node %0d read twice in one pass", node));
-      return;
-    end
+
     waiting[node]      = 1'b1;
     parent_of[node]    = parent;
-    read_cycle[node]   = read_at;
-    decide_cycle[node] = -1;
+    read_cycle[node]   = last_read[node];
+    if (odd_entry[node] && prior_read[node] >= pass_start) begin
+      read_cycle[node] = prior_read[node];
+      sibling_node     = node;
+      sibling_cycle    = cycle;
+      sibling_read     = last_read[node];
+    end
+    // The first read of the word in the pass takes in the reads of a
+    // stalled node and the sibling's read.
+    first_cycle[node] = read_cycle[node];
+    for (int slot = 0; slot < READS_KEPT; slot++)
+      if (recent_reads[node][slot] >= pass_start && recent_reads[node][slot] >= cycle - READ_SPAN &&
+          recent_reads[node][slot] < first_cycle[node])
+        first_cycle[node] = recent_reads[node][slot];
+    decide_cycle[node] = cycle;
     arrived[parent]++;
     rank[node]         = arrived[parent];
-    outstanding++;
+    pending[parent]++;
   endfunction
 
-  // The bench reports each upward decision, sampled before the edge that
-  // ends the decision cycle, with that edge's number.
-  function automatic void decided(input logic [9:0] node);
-    if (!active || $isunknown(node))
-      return;
-    if (waiting[int'(node)] && decide_cycle[int'(node)] < 0)
-      decide_cycle[int'(node)] = cycle;
-  endfunction
-
-  function automatic void take_word(input logic [31:0] data, input longint read_at);
-    take_entry(data[31:16], read_at);
-    take_entry(data[15:0], read_at);
-  endfunction
-
-  // The upward pass reads the order list once, from word 511 down to word 0.
-  // A read of word 511 is held until the next read shows the direction.
-  function automatic void order_read(input logic [8:0] word, input logic [31:0] data);
-    if (!active || $isunknown(word))
-      return;
-
-    if (in_pass) begin
-      if (int'(word) != next_word) begin
-        fault($sformatf("order word %0d read in cycle %0d where the upward pass reads word %0d", word, cycle, next_word));
-        in_pass = 1'b0;
-      end else begin
-        take_word(data, cycle);
-        if (word == 9'd0) begin
-          in_pass = 1'b0;
-          if (pass_roots != 1)
-            fault($sformatf("upward pass ending in cycle %0d read %0d root entries", cycle, pass_roots));
-        end else
-          next_word--;
-        return;
-      end
-    end
-
-    if (held && word == 9'd510) begin
-      // The group counts start again with every pass.
-      if (outstanding != 0)
-        settle();
-      else
-        clear_waiting();
-      passes++;
-      pass_roots = 0;
-      in_pass    = 1'b1;
-      take_word(held_data, held_cycle);
-      take_word(data, cycle);
-      next_word  = 509;
-      held       = 1'b0;
-      return;
-    end
-
-    held       = (word == 9'd511);
-    held_cycle = cycle;
-    held_data  = data;
-  endfunction
-
-  // Children of one parent arrive in the order in which the upward pass reads
-  // them. The k-th write of the parent's word in a pass is taken to carry the
-  // first k children to arrive, which is exact for a design that writes the
-  // group's running sum after every child. A design that writes the group
-  // sum once is judged late for every child but the first to arrive, since
-  // its later children are landed only by a later write of that word.
-  function automatic void sums_write(input int role, input logic [8:0] word);
-    int parent;
+  // ============================================================================
+  // Sums writes
+  // ============================================================================
+  // Children of one parent arrive in the order of their decisions. The k-th
+  // write of the parent's word in a pass is taken to carry the first k
+  // children to arrive, which is exact for a design that writes the group's
+  // running sum after every child. A design that writes the group sum once
+  // is judged late for every child but the first to arrive, since its later
+  // children are landed only by a later write of that word.
+  function automatic bit land_children(input int parent);
     int child;
     int landing;
     int from_decision;
+    bit landed;
 
-    if (!active || $isunknown(word))
-      return;
-    parent = 2 * int'(word) + (role == SUMS_1 ? 1 : 0);
-    if (arrived[parent] == 0)
-      return;
-    written[parent]++;
-
+    landed = 1'b0;
     for (int side = 0; side < 4; side++) begin
       case (side)
         0:       child = (parent % 32 != 31) ? parent + 1 : -1;
@@ -301,6 +433,7 @@ package upward_landing;
         default: child = parent - 32;
       endcase
       if (child >= 0 && child < NODES && waiting[child] && parent_of[child] == parent && rank[child] <= written[parent]) begin
+        landed  = 1'b1;
         landing = int'(cycle - read_cycle[child]);
         judged++;
         if (best < 0 || landing < best)
@@ -313,27 +446,61 @@ package upward_landing;
         if (landing > LIMIT)
           miss(child, parent, read_cycle[child], $sformatf("parent's word written in cycle %0d, %0d cycles later", cycle, landing));
 
-        if (decide_cycle[child] < 0) begin
-          decision_misses++;
-          print(child, parent, read_cycle[child], $sformatf("parent's word written in cycle %0d with no decision of the node seen", cycle));
-        end else begin
-          from_decision = int'(cycle - decide_cycle[child]);
-          decision_judged++;
-          if (decision_best < 0 || from_decision < decision_best)
-            decision_best = from_decision;
-          if (from_decision > decision_worst) begin
-            decision_worst      = from_decision;
-            decision_worst_node = child;
-          end
-          if (from_decision > LIMIT) begin
-            decision_misses++;
-            print(child, parent, read_cycle[child], $sformatf("decided in cycle %0d, parent's word written in cycle %0d, %0d cycles after the decision", decide_cycle[child], cycle, from_decision));
-          end
+        // The first read of the word in the pass, for odd and even entries
+        // alike, is a figure for the record and not a criterion.
+        first_judged++;
+        if (first_best < 0 || int'(cycle - first_cycle[child]) < first_best)
+          first_best = int'(cycle - first_cycle[child]);
+        if (int'(cycle - first_cycle[child]) > first_worst) begin
+          first_worst      = int'(cycle - first_cycle[child]);
+          first_worst_node = child;
         end
+        if (cycle - first_cycle[child] > LIMIT)
+          first_over++;
+
+        from_decision = int'(cycle - decide_cycle[child]);
+        decision_judged++;
+        if (decision_best < 0 || from_decision < decision_best)
+          decision_best = from_decision;
+        if (from_decision > decision_worst) begin
+          decision_worst      = from_decision;
+          decision_worst_node = child;
+        end
+        if (from_decision > LIMIT) begin
+          decision_misses++;
+          print(child, parent, read_cycle[child], $sformatf("decided in cycle %0d, parent's word written in cycle %0d, %0d cycles after the decision", decide_cycle[child], cycle, from_decision));
+        end
+
         waiting[child] = 1'b0;
-        outstanding--;
+        pending[parent]--;
       end
     end
+    return landed;
+  endfunction
+
+  // In a pass, a write that lands no child must be the first write of the
+  // node's own result after its decision.
+  function automatic void sums_write(input int role, input logic [8:0] word);
+    int node;
+
+    if (!active || $isunknown(word))
+      return;
+    node = 2 * int'(word) + (role == SUMS_1 ? 1 : 0);
+
+    if (pending[node] != 0) begin
+      written[node]++;
+      if (land_children(node))
+        return;
+    end
+
+    if (!in_pass)
+      return;
+    if (decided_in_pass[node] && !own_written[node]) begin
+      own_written[node] = 1'b1;
+      return;
+    end
+    fault($sformatf("sums word of node %0d written in cycle %0d of upward pass %0d, with no child of it waiting and not as its own result",
+                    node, cycle, passes));
   endfunction
 
 endpackage
