@@ -252,27 +252,36 @@ aggregation latency of 6 cycles. The testbench measures whole tiles in its
 workload run (`+test=workload`). Both are given below for 32 buckets, the
 model on its slowest workload tile. The model assumes slower engines than
 the RTL has, so its figures are estimates that lie above the measured ones.
-The model still holds a stalled node in the upward pass, as the design did
-before the change of section 5.3, and so leaves out the new reads of stalled
-nodes, which the bench figures include.
+In the upward pass the model follows the rule of section 5.3. A parent that
+is not ready is read again and tried 2 cycles later, or 3 cycles later when
+its first child was decided in the cycle before, and the nodes behind it
+are read again, so the next node follows one cycle after the parent's
+decision. The model takes a parent as ready 6 cycles after its first child,
+where the RTL forwards from 4 cycles, and it has no result credits and no
+write ports of the sums memories, so credit stalls and the writes that
+gather on one bank are left out.
 
 ======================================  =======  ======  ======  ==============
 Budget                                  Limit    Model   Bench   Result
 ======================================  =======  ======  ======  ==============
 Union-find                              7,500    7,507           missed by 7
 Construction loop                       8,550    8,533           met
-Traversal loop with the next ingest     7,000    6,966           met
+Traversal loop with the next ingest     7,000    7,004           missed by 4
 Tile period, slowest workload tile      10,000   8,533   7,442   met
 Cycles per tile over the workload       10,000           7,278   met
 ======================================  =======  ======  ======  ==============
 
-In the model union-find misses its share by 7 cycles on one tile, and the
-construction loop still meets its own. The slowest traversal loop spends 308
-and 303 cycles in stalls in its two passes. At 64 buckets the model gives
-7,480 cycles for union-find and 7,080 for the traversal loop, 80 over its
-share, and at 128 buckets a construction loop of 8,696, 146 over its share.
-With the full 8 cycles of aggregation latency the traversal loop takes 7,418
-at 32 buckets. The period stays below 10,000 in every one of these cases.
+In the model union-find misses its share by 7 cycles on one tile and the
+traversal loop by 4 cycles on another, and the construction loop still
+meets its own. The slowest traversal loop spends 346 and 303 cycles in
+stalls in its two passes, and its upward pass reads a parent again 162
+times. A model that held a stalled parent instead gave 6,966 cycles for
+that loop. At 64 buckets the model gives 7,480 cycles for union-find and
+7,118 for the traversal loop, 118 over its share, and at 128 buckets a
+construction loop of 8,696, 146 over its share. With the full 8 cycles of
+aggregation latency the traversal loop takes 7,469 at 32 buckets, and with
+4 cycles, the RTL's forwarding distance, 6,639. The period stays below
+10,000 in every one of these cases.
 
 5.2 Union-find hop
 ------------------
@@ -410,33 +419,6 @@ in the workload, and the period of 10,000 cycles is a rate on the workload
 The landing check (`make landing`) builds the testbench with a landing
 monitor on the macro models and judges every node of the 12 bench runs in
 two counts: from the node's decision, which the bench samples inside the
-Landing, cycles, 12 bench runs                  Limit     Running-sum writes
-==============================================  ========  ====================
-Every child, from its decision                  8         8 to 8
-Every child, from the order word read           8         11 to 46
-==============================================  ========  ====================
-
-Counted from the macro's read of the order word, each landing also holds
-the read-ahead of at least 3 cycles and the wait in the queue, and no
-pipeline of this depth behind a read-ahead queue meets 8 cycles in that
-count, so the check fails on every run. Only the count from the decision is
-met. Meeting the other count needs an upward pass without read-ahead: the
-order word read for each node in the cycle before its decision, the
-decision and the own-sum, pixel and weight addresses taken from the raw
-read data to the macros' pins in that cycle, as in the union-find hop
-(section 5.2), with a hazard compare in that path as well, and the same 5
-cycles as today for the sum, the product and the sibling loop; a node that
-must stall read again once its parent's sum is ready; and each word read
-once for each of its two entries. A variant was built as a third attempt.
-It decides from the order memory's capture register rather than from the
-raw read data, and takes that cycle back in the node total, which it forms
-in one cycle, with the port 1 read-data registers of the sums and pixel
-memories at the engine (fourteenth-pass record). It
-met the count from the read in a full pass, 8 cycles for every node of the
-12 runs, and setup in `aged` at ss (+0.197 ns), but the same pass missed the
-clock skew target (0.718 ns at ss) and the data slew limit on two long nets.
-It was not taken, and this section describes the design of release 1.4.
-=======
 aggregation engine, and from the last read of the node's order word before
 that decision. The odd entry of a word is read one cycle ahead of its even
 sibling, and the monitor counts it from its own read and not from the
@@ -461,8 +443,50 @@ read of the word that holds the node in the pass, which for an even entry is
 its odd sibling's read one cycle earlier, the monitor gives 8 to 18 cycles,
 and that count is over 8 for about half of the nodes (a figure printed
 beside the check, not judged). The requirement is read here as the read
-from which the node is decided. Which stall cases the bench runs reach is
-not counted.
+from which the node is decided.
+
+The same monitor follows every upward read of the order list and tells the
+stall cases apart at the ports. A node read at edge R and not decided at
+R + 2 has stalled. The stall is a hazard when the node's closing child was
+decided 1 to 3 cycles before, and a credit stall when 8 results of the
+node's bank have been decided and not yet written on port 0. The monitor
+reports a fault for a stall with neither cause, for a decision of any node
+other than the entry read two cycles before, and for any order read other
+than the one given above. After a stall that read is the stalled entry,
+at once or one cycle later, and then the entries behind it. The decision
+probe is the only signal taken from inside the engine. `make landing`
+prints the count of each case in every run and fails when a case is
+reached in none of the 12 runs. The counts are given below.
+
+==============================================================  ========  =====
+Stall case, 12 bench runs                                       Events    Runs
+==============================================================  ========  =====
+Hazard, closing child decided 1 cycle before                    1,635     12
+Hazard, closing child decided 2 cycles before                   469       12
+Hazard, closing child decided 3 cycles before                   599       12
+Node stalled again after a hazard stall                         1         1
+Credit stall                                                    1,710     12
+Hazard and credit stall in the same cycle                       7         4
+Hazard 1 cycle after the closing child, with a credit stall     1         1
+Node stalled again, any cause                                   389       12
+Next node in the order stalled on its first read                1,489     12
+Odd entry read again                                            2,255     12
+Even entry read again                                           2,151     12
+Read behind a stalled node dropped                              4,336     12
+Stall while an earlier sibling's running sum is in flight       447       12
+==============================================================  ========  =====
+
+A node stalled again after a hazard stall always meets a missing credit on
+its new read, because that read falls in the forwarding window. That case
+and the hazard with the closing child of the cycle before that meets a
+missing credit need the credits of one bank to run out where the tree is
+narrow. No other tile of the bench reaches either, so the adversarial
+case holds a ninth tile for them, of stripes two pixels wide cut into segments of two to four colours. Its tree reaches each case
+once, and the monitor sees the second read one cycle after the stall, so
+the hazard takes precedence as stated above. The tile takes 7,361 cycles
+in the adversarial run. The last row is a node that stalls while a running
+sum of its own group, from a sibling decided before it, has still to be
+written to the parent's word. It occurs in every run.
 
 5.4 Hazard stalls and worst case
 --------------------------------

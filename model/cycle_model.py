@@ -180,20 +180,31 @@ def sequencer_cycles(tile, timing):
 
 
 def up_pass_cycles(tile, timing):
-    """Reverse order, one node per cycle; a node waits for its first child."""
+    """Reverse order, one node per cycle, each after its first child's result.
+
+    A node that is not ready is read again from the order list and decided
+    two cycles later, or three when its first child was decided in the cycle
+    before. The nodes behind it are read again as well, so the next node
+    follows one cycle after its decision. Result credits and the write ports
+    of the sums memories are not modelled.
+    """
     order = tile.traversal.order
     children = tile.traversal.children
-    issued = [0] * PIXELS
+    decided = [0] * PIXELS
     cycle = -1
     stalls = 0
+    rereads = 0
     for index in range(PIXELS - 1, -1, -1):
         node = order[index]
-        ready = cycle + 1
+        attempt = cycle + 1
         if children[node]:
-            ready = max(ready, issued[children[node][0]] + timing.aggregation_latency)
-        stalls += ready - (cycle + 1)
-        issued[node] = cycle = ready
-    return cycle + timing.aggregation_latency, stalls
+            closing = decided[children[node][0]]
+            while attempt < closing + timing.aggregation_latency:
+                attempt += 3 if attempt == closing + 1 else 2
+                rereads += 1
+        stalls += attempt - (cycle + 1)
+        decided[node] = cycle = attempt
+    return cycle + timing.aggregation_latency, stalls, rereads
 
 
 def down_pass_cycles(tile, timing):
@@ -232,6 +243,7 @@ class TileCycles:
     sequencer_stalls: int
     up: int
     up_stalls: int
+    up_rereads: int
     down: int
     down_stalls: int
     output: int
@@ -253,8 +265,8 @@ class TileCycles:
 def tile_cycles(tile, buckets, timing=None):
     timing = timing or Timing()
     sequencer, sequencer_stalls = sequencer_cycles(tile, timing)
-    up, up_stalls = up_pass_cycles(tile, timing)
+    up, up_stalls, up_rereads = up_pass_cycles(tile, timing)
     down, down_stalls = down_pass_cycles(tile, timing)
     return TileCycles(scatter_cycles(tile, timing), union_find_cycles(tile, timing),
-                      sequencer, sequencer_stalls, up, up_stalls, down, down_stalls,
+                      sequencer, sequencer_stalls, up, up_stalls, up_rereads, down, down_stalls,
                       output_cycles(timing), ingest_cycles(buckets))

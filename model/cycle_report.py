@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cycle_model
 import dpu_model as model
+import gen_cases
 import tiles
 
 BUDGETS = [
@@ -49,7 +50,7 @@ def main():
     timing = cycle_model.Timing(aggregation_latency=args.latency)
 
     workload = measure(tiles.workload_tiles(), args.buckets, timing)
-    adversarial = measure(tiles.adversarial_tiles() + tiles.sparse_tiles(), args.buckets, timing)
+    adversarial = measure(gen_cases.adversarial_tiles() + tiles.sparse_tiles(), args.buckets, timing)
 
     lines = [
         "# " + "=" * 78,
@@ -70,28 +71,34 @@ def main():
         % timing.sequencer_interval,
         "                   from %d cycles after the dequeue, read waits on a write" % timing.sequencer_latency,
         "                   to the same order word",
-        "  up, down pass    one node per cycle, %d cycles from reading a node to its" % timing.aggregation_latency,
-        "                   result being usable by a dependent node",
+        "  up pass          one node per cycle, a parent decided from %d cycles after" % timing.aggregation_latency,
+        "                   its first child. A parent that is not ready is read again",
+        "                   and tried 2 cycles later, or 3 when its first child was",
+        "                   decided in the cycle before. Result credits and the",
+        "                   write ports of the sums memories are not modelled",
+        "  down pass        one node per cycle, a node held until %d cycles after" % timing.aggregation_latency,
+        "                   its parent",
         "  output           one pixel per cycle, %d cycles divider latency" % timing.divider_latency,
         "  ingest           1024 pixels plus 2 x BUCKETS prefix sums",
         "",
         "Construction loop = scatter + union-find (serial). Traversal loop =",
         "sequencer + up + down + output + ingest. Period = the larger loop.",
-        "Stalls are given after the slash.",
+        "Stalls are given after the slash, and the up pass's reads of a node",
+        "again under \"rd\".",
         "",
     ]
 
-    header = "%-13s %7s %6s %6s %5s %5s %6s %6s %6s %6s %10s %10s %6s %6s" % (
+    header = "%-13s %7s %6s %6s %5s %5s %6s %6s %6s %6s %10s %4s %10s %6s %6s" % (
         "tile", "scatter", "uf", "uf ovl", "edges", "hop", "reads", "constr",
-        "seq", "seq st", "up", "down", "trav", "period")
+        "seq", "seq st", "up", "rd", "down", "trav", "period")
 
     def row(name, serial, overlapped):
         union_find = serial.union_find
-        return "%-13s %7d %6d %6d %5d %5d %6d %6d %6d %6d %5d/%4d %5d/%4d %6d %6d" % (
+        return "%-13s %7d %6d %6d %5d %5d %6d %6d %6d %6d %5d/%4d %4d %5d/%4d %6d %6d" % (
             name, serial.scatter, union_find.cycles, overlapped.cycles, union_find.edges,
             union_find.longest_find, union_find.reads, serial.construction,
             serial.sequencer, serial.sequencer_stalls, serial.up, serial.up_stalls,
-            serial.down, serial.down_stalls, serial.traversal, serial.period)
+            serial.up_rereads, serial.down, serial.down_stalls, serial.traversal, serial.period)
 
     lines.append("Workload tiles.")
     lines.append("")

@@ -7,13 +7,49 @@ import argparse
 import os
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cycle_model
 import dpu_model as model
 import tiles
+from dpu_model import SIDE
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+# ------------------------------------------------------------------------------
+# Directed tiles
+# ------------------------------------------------------------------------------
+STRIPE_COLOURS = [(200, 40, 150), (40, 200, 90), (120, 120, 240), (240, 160, 20), (20, 20, 20)]
+STALL_SEED = 1745
+
+
+def stall_tile(seed=STALL_SEED):
+    """Stripes two pixels wide, cut into segments of two to four colours.
+
+    Every stripe hangs its odd column off the even one, so the running sums
+    gather on sums_0 and its result credits run out, while the joins between
+    segments make parents that follow their closing child closely. The seed
+    gives a parent that meets a hazard and a missing credit one cycle after
+    its closing child, and a parent stalled again after a hazard stall.
+    """
+    rng = np.random.RandomState(seed)
+    colours = rng.randint(2, 5)
+    colour = np.zeros((SIDE, SIDE, 3), dtype=int)
+    for stripe in range(SIDE // 2):
+        row = 0
+        while row < SIDE:
+            length = rng.randint(2, 33)
+            colour[row:row + length, 2 * stripe:2 * stripe + 2] = STRIPE_COLOURS[rng.randint(colours)]
+            row += length
+    disparity, valid = tiles._depth(308)
+    return tiles.to_pixels(colour, disparity, valid)
+
+
+def adversarial_tiles():
+    return tiles.adversarial_tiles() + [("stall", stall_tile())]
 
 
 def write_lines(path, lines):
@@ -66,7 +102,7 @@ def main():
 
     cases = [
         ("workload", tiles.transfers_of(pixels_of(tiles.workload_tiles())), None),
-        ("adversarial", tiles.transfers_of(pixels_of(tiles.adversarial_tiles())),
+        ("adversarial", tiles.transfers_of(pixels_of(adversarial_tiles())),
          tiles.table_constant(args.buckets, 128)),
         ("framing", tiles.framing_stream(), None),
         ("commit", tiles.transfers_of(pixels_of(tiles.commit_tiles())), table_b),

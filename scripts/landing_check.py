@@ -19,6 +19,23 @@ MONITOR = os.path.join(ROOT, "tb", "upward_landing.sv")
 CELL_MODELS = os.path.join(ROOT, "tb", "models")
 THREADS = 4
 
+# Stall cases of the upward pass that the bench runs must reach between them
+STALL_CASES = [
+    ("hazard_1",        "hazard, group closed 1 cycle before"),
+    ("hazard_2",        "hazard, group closed 2 cycles before"),
+    ("hazard_3",        "hazard, group closed 3 cycles before"),
+    ("hazard_longer",   "hazard, node stalled again"),
+    ("credit",          "no result credit"),
+    ("hazard_credit",   "hazard and no credit together"),
+    ("hazard_1_credit", "hazard 1 cycle back and no credit"),
+    ("same_node_again", "same node stalls again"),
+    ("next_node_too",   "next node stalls on its first read"),
+    ("reread_odd",      "odd entry read again"),
+    ("reread_even",     "even entry read again"),
+    ("read_dropped",    "read behind a stall dropped"),
+    ("sibling_write",   "sibling's running sum in flight"),
+]
+
 
 def fail(message):
     print("landing: FAIL, %s" % message)
@@ -132,8 +149,42 @@ def simulate(binary, plusargs, period, out, timeout):
     if summary:
         found = re.search(r"(\d+) over the limit", summary)
         misses = int(found.group(1)) if found else None
+
+    stalls = None
+    stall_line = next((line for line in reversed(lines) if line.startswith("UPWARD STALL CASES")), None)
+    if stall_line:
+        stalls = {key: int(value) for key, value in re.findall(r"(\w+)=(\d+)", stall_line)}
+    elif problem is None:
+        problem = "no UPWARD STALL CASES line"
     return {"name": name, "passed": problem is None, "problem": problem, "summary": summary, "decision": decision,
-            "misses": misses, "seconds": time.time() - started, "log": log_path}
+            "misses": misses, "stalls": stalls, "seconds": time.time() - started, "log": log_path}
+
+
+# ------------------------------------------------------------------------------
+# Stall cases
+# ------------------------------------------------------------------------------
+# Runs are numbered in the order of the report above. A case that no run
+# reaches fails the check, and so does a case missing from a run's line.
+def stall_table(results):
+    width = max(len(label) for _, label in STALL_CASES)
+    columns = [str(number) for number in range(1, len(results) + 1)] + ["all"]
+    column_width = 6
+    print("landing: stall cases of the upward pass, stall events per run")
+    print("%-*s  %s" % (width, "case", " ".join("%*s" % (column_width, column) for column in columns)))
+
+    unreached = []
+    missing = []
+    for key, label in STALL_CASES:
+        counts = [result["stalls"].get(key) if result["stalls"] else None for result in results]
+        total = sum(count for count in counts if count is not None)
+        cells = ["%*s" % (column_width, "?" if count is None else count) for count in counts]
+        cells.append("%*d" % (column_width, total))
+        print("%-*s  %s" % (width, label, " ".join(cells)))
+        if None in counts:
+            missing.append(key)
+        elif total == 0:
+            unreached.append(key)
+    return unreached, missing
 
 
 def main():
@@ -160,18 +211,23 @@ def main():
 
     # report
     width = max(len(result["name"]) for result in results)
-    for result in results:
+    for number, result in enumerate(results, 1):
         verdict = "PASS" if result["passed"] else "FAIL"
         summary = result["summary"] or "no UPWARD LANDING line"
         misses = "?" if result["misses"] is None else str(result["misses"])
         problem = "" if result["passed"] else ", %s" % result["problem"]
-        print("%-*s  %s  %s  misses %s (%.0f s%s)"
-              % (width, result["name"], verdict, summary, misses, result["seconds"], problem))
-        print("%-*s        %s" % (width, "", result["decision"] or "no UPWARD LANDING FROM DECISION line"))
+        print("%2d %-*s  %s  %s  misses %s (%.0f s%s)"
+              % (number, width, result["name"], verdict, summary, misses, result["seconds"], problem))
+        print("   %-*s        %s" % (width, "", result["decision"] or "no UPWARD LANDING FROM DECISION line"))
 
+    unreached, missing = stall_table(results)
     passed = sum(result["passed"] for result in results)
     print("landing: %d of %d runs pass" % (passed, len(results)))
-    if passed != len(results):
+    if unreached:
+        print("landing: FAIL, stall cases reached in no run: %s" % ", ".join(unreached))
+    if missing:
+        print("landing: FAIL, stall cases without a count in some run: %s" % ", ".join(missing))
+    if passed != len(results) or unreached or missing:
         print("landing: logs in %s" % out)
         sys.exit(1)
 

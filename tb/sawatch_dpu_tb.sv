@@ -845,8 +845,10 @@ module sawatch_dpu_tb;
     core_cycle++;
 `ifdef UPWARD_LANDING
     upward_landing::cycle = core_cycle;
+    upward_landing::tick();
     // The decision is internal to the aggregation engine: this probe serves
-    // only the landing monitor's count from the decision, on the RTL.
+    // only the landing monitor (the count from the decision and the stall
+    // cases), on the RTL.
     if (dut.u_aggregation.decide === 1'b1 && dut.u_aggregation.upward === 1'b1)
       upward_landing::decided(dut.u_aggregation.head.node);
 `endif

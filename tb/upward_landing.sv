@@ -11,6 +11,8 @@ package upward_landing;
   localparam int PRINTS_MAX = 20;
   localparam int READS_KEPT = 8;
   localparam int READ_SPAN  = 64;
+  localparam int RING       = 8;
+  localparam int CREDITS    = 8;
 
   // memory roles
   localparam int OTHER  = 0;
@@ -63,6 +65,50 @@ package upward_landing;
   int     written      [NODES];
   int     pending      [NODES];
 
+  // order reads by edge, for the stall tracker
+  longint      ring_edge [RING];
+  logic [8:0]  ring_word [RING];
+  logic [31:0] ring_data [RING];
+
+  // upward reads in flight, by the edge of the read
+  bit     tracking;
+  longint tracked_edge;
+  bit     flight_valid [RING];
+  int     flight_index [RING];
+  int     next_index;
+  bit     retry_due;
+  longint retry_edge;
+  int     retry_index;
+  longint decision_edge;
+  int     decision_node;
+  int     last_decided_index;
+  bit     last_decided_stalled;
+
+  // stall history of the pass
+  longint closing_edge    [NODES];
+  int     stalls_of       [NODES];
+  bit     hazard_of       [NODES];
+  int     results_decided [2];
+  int     results_written [2];
+
+  // stall cases
+  localparam int HAZARD_1        = 0;
+  localparam int HAZARD_2        = 1;
+  localparam int HAZARD_3        = 2;
+  localparam int HAZARD_LONGER   = 3;
+  localparam int CREDIT          = 4;
+  localparam int HAZARD_CREDIT   = 5;
+  localparam int HAZARD_1_CREDIT = 6;
+  localparam int SAME_NODE       = 7;
+  localparam int NEXT_NODE       = 8;
+  localparam int REREAD_ODD      = 9;
+  localparam int REREAD_EVEN     = 10;
+  localparam int DROPPED         = 11;
+  localparam int SIBLING_WRITE   = 12;
+  localparam int CASES           = 13;
+
+  int     case_count [CASES];
+
   // results
   int     passes;
   int     judged;
@@ -104,10 +150,18 @@ package upward_landing;
     for (int node = 0; node < NODES; node++) begin
       decided_in_pass[node] = 1'b0;
       own_written[node]     = 1'b0;
+      closing_edge[node]    = -1;
+      stalls_of[node]       = 0;
+      hazard_of[node]       = 1'b0;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      results_decided[bank] = 0;
+      results_written[bank] = 0;
     end
     pass_nodes   = 0;
     pass_roots   = 0;
     root_decided = 1'b0;
+    tracking     = 1'b0;
   endfunction
 
   function automatic void start();
@@ -140,6 +194,13 @@ package upward_landing;
     first_best          = -1;
     first_worst         = -1;
     first_worst_node    = 0;
+    for (int slot = 0; slot < RING; slot++) begin
+      ring_edge[slot]    = -1;
+      flight_valid[slot] = 1'b0;
+    end
+    for (int index = 0; index < CASES; index++)
+      case_count[index] = 0;
+    decision_edge = -1;
     for (int node = 0; node < NODES; node++) begin
       for (int slot = 0; slot < READS_KEPT; slot++)
         recent_reads[node][slot] = -1;
@@ -212,7 +273,13 @@ package upward_landing;
   endfunction
 
   function automatic void report();
+    string line;
+
     settle();
+    line = "UPWARD STALL CASES";
+    for (int index = 0; index < CASES; index++)
+      line = {line, $sformatf(" %s=%0d", case_name(index), case_count[index])};
+    $display("%s", line);
     if (first_worst < 0)
       $display("UPWARD LANDING FROM FIRST READ no node judged");
     else
@@ -236,6 +303,226 @@ package upward_landing;
   endfunction
 
   // ============================================================================
+  // Stall cases
+  // ============================================================================
+  function automatic string case_name(input int index);
+    case (index)
+      HAZARD_1:        return "hazard_1";
+      HAZARD_2:        return "hazard_2";
+      HAZARD_3:        return "hazard_3";
+      HAZARD_LONGER:   return "hazard_longer";
+      CREDIT:          return "credit";
+      HAZARD_CREDIT:   return "hazard_credit";
+      HAZARD_1_CREDIT: return "hazard_1_credit";
+      SAME_NODE:       return "same_node_again";
+      NEXT_NODE:       return "next_node_too";
+      REREAD_ODD:      return "reread_odd";
+      REREAD_EVEN:     return "reread_even";
+      DROPPED:         return "read_dropped";
+      SIBLING_WRITE:   return "sibling_write";
+      default:         return "unknown";
+    endcase
+  endfunction
+
+  function automatic int parent_from(input int node, input logic [1:0] direction);
+    case (direction)
+      2'd0:    return node - 1;
+      2'd1:    return node - 32;
+      2'd2:    return node + 1;
+      default: return node + 32;
+    endcase
+  endfunction
+
+  function automatic bit read_at(input longint at);
+    return at >= 0 && ring_edge[at % RING] == at;
+  endfunction
+
+  function automatic logic [15:0] entry_read(input longint at, input int index);
+    logic [31:0] data;
+
+    data = ring_data[at % RING];
+    return (index % 2 == 1) ? data[31:16] : data[15:0];
+  endfunction
+
+  function automatic void lose_track(input string message);
+    fault(message);
+    tracking = 1'b0;
+  endfunction
+
+  // The pass opens at the decision of entry 1023, which was read two edges
+  // before, with entry 1022 read between them.
+  function automatic void start_tracking();
+    for (int slot = 0; slot < RING; slot++)
+      flight_valid[slot] = 1'b0;
+    if (!read_at(cycle - 2) || !read_at(cycle - 1) ||
+        ring_word[(cycle - 2) % RING] != 9'd511 || ring_word[(cycle - 1) % RING] != 9'd511) begin
+      lose_track($sformatf("upward pass %0d opens in cycle %0d without reads of order word 511 in the two cycles before",
+                           passes, cycle));
+      return;
+    end
+    tracking                         = 1'b1;
+    tracked_edge                     = cycle - 1;
+    flight_valid[(cycle - 2) % RING] = 1'b1;
+    flight_index[(cycle - 2) % RING] = NODES - 1;
+    flight_valid[(cycle - 1) % RING] = 1'b1;
+    flight_index[(cycle - 1) % RING] = NODES - 2;
+    next_index                       = NODES - 3;
+    retry_due                        = 1'b0;
+    last_decided_index               = -1;
+    last_decided_stalled             = 1'b0;
+  endfunction
+
+  // The bench calls this ahead of every rising edge of clk_core, after the
+  // decision probe of the edge before, so the reads, the decision and the
+  // sums writes of that edge are all known.
+  function automatic void tick();
+    if (active && tracking && cycle - 1 > tracked_edge) begin
+      tracked_edge = cycle - 1;
+      track(tracked_edge);
+    end
+  endfunction
+
+  function automatic void track(input longint at);
+    longint      earlier;
+    int          index;
+    int          node;
+    int          distance;
+    int          expected;
+    bit          stalled;
+    bit          again;
+    bit          short_of_credit;
+    logic [15:0] entry;
+
+    stalled  = 1'b0;
+    again    = 1'b0;
+    distance = 0;
+    index    = -1;
+    flight_valid[at % RING] = 1'b0;
+
+    // decision or stall of the entry read two edges back
+    earlier = at - 2;
+    if (earlier >= 0 && flight_valid[earlier % RING]) begin
+      index = flight_index[earlier % RING];
+      entry = entry_read(earlier, index);
+      node  = int'(entry[9:0]);
+      if (decision_edge == at) begin
+        if (decision_node != node) begin
+          lose_track($sformatf("node %0d decided upward in cycle %0d, where entry %0d (node %0d) read in cycle %0d was due",
+                               decision_node, at, index, node, earlier));
+          return;
+        end
+        decision_taken(index, node);
+        if (index == 0) begin
+          tracking = 1'b0;
+          return;
+        end
+      end else begin
+        stalled = 1'b1;
+        if (closing_edge[node] >= 0 && at - closing_edge[node] >= 1 && at - closing_edge[node] <= 3)
+          distance = int'(at - closing_edge[node]);
+        short_of_credit = (results_decided[node % 2] - results_written[node % 2]) >= CREDITS;
+        stall_taken(index, node, entry, distance, short_of_credit, at);
+
+        if (flight_valid[(at - 1) % RING]) begin
+          flight_valid[(at - 1) % RING] = 1'b0;
+          case_count[DROPPED]++;
+        end
+      end
+    end else if (decision_edge == at) begin
+      lose_track($sformatf("node %0d decided upward in cycle %0d with no entry read two cycles earlier", decision_node, at));
+      return;
+    end
+
+    // entry due at this edge
+    expected = -1;
+    if (stalled && distance != 1) begin
+      expected = index;
+      again    = 1'b1;
+    end else if (stalled) begin
+      retry_due   = 1'b1;
+      retry_edge  = at + 1;
+      retry_index = index;
+    end else if (retry_due && retry_edge == at) begin
+      expected  = retry_index;
+      again     = 1'b1;
+      retry_due = 1'b0;
+    end else
+      expected = next_index;
+
+    if (read_at(at)) begin
+      if (expected < 0) begin
+        lose_track($sformatf("order word %0d read in cycle %0d of upward pass %0d with no entry due",
+                             ring_word[at % RING], at, passes));
+        return;
+      end
+      if (ring_word[at % RING] != 9'(expected / 2)) begin
+        lose_track($sformatf("order word %0d read in cycle %0d of upward pass %0d, where entry %0d was due",
+                             ring_word[at % RING], at, passes, expected));
+        return;
+      end
+      flight_valid[at % RING] = 1'b1;
+      flight_index[at % RING] = expected;
+      next_index              = expected - 1;
+      if (again)
+        case_count[(expected % 2 == 1) ? REREAD_ODD : REREAD_EVEN]++;
+    end else if (expected >= 0)
+      lose_track($sformatf("no order read in cycle %0d of upward pass %0d, where entry %0d was due", at, passes, expected));
+  endfunction
+
+  function automatic void decision_taken(input int index, input int node);
+    if (hazard_of[node] && stalls_of[node] > 1)
+      case_count[HAZARD_LONGER]++;
+    last_decided_index   = index;
+    last_decided_stalled = stalls_of[node] > 0;
+  endfunction
+
+  // A stall must have a cause that the ports show: the node's own group
+  // closed one to three cycles before, or eight results of its bank are
+  // decided and not yet written.
+  function automatic void stall_taken(input int index, input int node, input logic [15:0] entry,
+                                      input int distance, input bit short_of_credit, input longint at);
+    int parent;
+    int child;
+
+    if (distance == 0 && !short_of_credit)
+      fault($sformatf("node %0d stalled in cycle %0d of upward pass %0d with neither a hazard nor a missing credit",
+                      node, at, passes));
+    if (distance > 0) begin
+      case_count[HAZARD_1 + distance - 1]++;
+      hazard_of[node] = 1'b1;
+    end
+    if (short_of_credit)
+      case_count[CREDIT]++;
+    if (distance > 0 && short_of_credit)
+      case_count[HAZARD_CREDIT]++;
+    if (distance == 1 && short_of_credit)
+      case_count[HAZARD_1_CREDIT]++;
+
+    if (stalls_of[node] > 0)
+      case_count[SAME_NODE]++;
+    else if (last_decided_index == index + 1 && last_decided_stalled)
+      case_count[NEXT_NODE]++;
+    stalls_of[node]++;
+
+    // an earlier sibling's running sum still on its way to the parent's word
+    if (entry[13])
+      return;
+    parent = parent_from(node, entry[11:10]);
+    for (int side = 0; side < 4; side++) begin
+      case (side)
+        0:       child = (parent % 32 != 31) ? parent + 1 : -1;
+        1:       child = parent + 32;
+        2:       child = (parent % 32 != 0) ? parent - 1 : -1;
+        default: child = parent - 32;
+      endcase
+      if (child >= 0 && child < NODES && child != node && waiting[child] && parent_of[child] == parent) begin
+        case_count[SIBLING_WRITE]++;
+        return;
+      end
+    end
+  endfunction
+
+  // ============================================================================
   // Passes
   // ============================================================================
   // The first upward decision opens the pass. It starts at the first read of
@@ -248,6 +535,7 @@ package upward_landing;
     in_pass    = 1'b1;
     pass_start = run_start;
     run_seen   = 1'b0;
+    start_tracking();
   endfunction
 
   // The first order read after the root's decision closes the pass. Children
@@ -283,6 +571,10 @@ package upward_landing;
   function automatic void order_read(input logic [8:0] word, input logic [31:0] data);
     if (!active || $isunknown(word))
       return;
+
+    ring_edge[cycle % RING] = cycle;
+    ring_word[cycle % RING] = word;
+    ring_data[cycle % RING] = data;
 
     if (in_pass && root_decided)
       close_pass();
@@ -348,6 +640,8 @@ package upward_landing;
     if (!active || $isunknown(node_bits))
       return;
     node = int'(node_bits);
+    decision_edge = cycle;
+    decision_node = node;
 
     if (!in_pass) begin
       if (!run_seen) begin
@@ -362,6 +656,7 @@ package upward_landing;
       return;
     end
     decided_in_pass[node] = 1'b1;
+    results_decided[node % 2]++;
 
     if (last_read[node] < pass_start) begin
       fault($sformatf("node %0d decided in cycle %0d with no read of its order word in upward pass %0d", node, cycle, passes));
@@ -376,16 +671,14 @@ package upward_landing;
     end
     pass_nodes++;
 
-    case (entry[11:10])
-      2'd0:    parent = node - 1;
-      2'd1:    parent = node - 32;
-      2'd2:    parent = node + 1;
-      default: parent = node + 32;
-    endcase
+    parent = parent_from(node, entry[11:10]);
     if (parent < 0 || parent >= NODES || (parent % 32 != node % 32 && parent / 32 != node / 32)) begin
       fault($sformatf("node %0d has its parent outside the tile", node));
       return;
     end
+
+    if (entry[12])
+      closing_edge[parent] = cycle;
 
     waiting[node]      = 1'b1;
     parent_of[node]    = parent;
@@ -497,6 +790,7 @@ package upward_landing;
       return;
     if (decided_in_pass[node] && !own_written[node]) begin
       own_written[node] = 1'b1;
+      results_written[node % 2]++;
       return;
     end
     fault($sformatf("sums word of node %0d written in cycle %0d of upward pass %0d, with no child of it waiting and not as its own result",
