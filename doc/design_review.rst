@@ -51,13 +51,13 @@ cycle.
 |      | chain unloads zeros.                         |          | chain ends on a synchronizer's first     |                                    |
 |      |                                              |          | stage.                                   |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R6   | On a flat tile the order begins 0, 1, 32, 2, | High     | Both passes compare with the nodes in    | Cycle model, run, with up to 308   |
+| R6   | On a flat tile the order begins 0, 1, 32, 2, | High     | Both passes compare with the nodes in    | Cycle model, run, with up to 346   |
 |      | 33, 64, and node 2 reads the final value of  |          | flight, stall on a match and forward.    | stall cycles per pass on the       |
 |      | node 1 two cycles after node 1 issues,       |          | The model counts the stalls and the      | workload and 19,522 cycles for the |
 |      | before it is written. The upward pass has    |          | specification gives the worst case per   | chain tile. +test=adversarial      |
 |      | the same dependency through the multiplier.  |          | tile.                                    | (chain and comb trees) and         |
 |      |                                              |          |                                          | +test=workload, run, pass, with    |
-|      |                                              |          |                                          | 13,597 cycles for the chain tile   |
+|      |                                              |          |                                          | 12,572 cycles for the chain tile   |
 |      |                                              |          |                                          | at 32 buckets                      |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R7   | Port 1 of `parents` only reads. A            | High     | No path compression. Union by rank       | Wrapper assertion, active in every |
@@ -475,22 +475,119 @@ was not changed.
 7 Review of the upward pass without read-ahead
 ===============================================
 
-The third attempt on the up-pass landing rewrote the specification's
-section on the upward pass for an engine that reads every node from the
-order list, decides it from the order memory's capture register and reads
-a stalled node again. A review of that text read only the requirements and
-the specification of the attempt, worked the cases by hand and ran
-nothing. It found sound the step timing, the siblings, every distance of a
-parent from its closing child, hazard and credit stalls, the odd and even
-entries, the root and the end of a pass. Its twelve failing or unclear
-cases led to text on a stalled node's reads, the forwarding registers, the
-root and the stall priority, and to a printed figure of the landing counted
-from the first read of a node's word (8 to 18 cycles). The timing of the
-new one-cycle paths was judged in trials and a full pass, which missed the
-clock skew and the slew limit, so the attempt was not taken and this
-specification keeps the design of release 1.4. The cases and their answers
-are summarized in the fourteenth-pass record. The cycle model, the
-coverage of the stall cases and the stall beside a sibling's write, which
-the review also named, were taken up on the attempt in the fifteenth pass
-and are kept with it as a patch (fifteenth-pass record, section 3).
+The upward pass reads every node from the order list, decides it from the
+order memory's capture register, sends its reads straight to the macro
+pins, forms the node total in one cycle and reads a stalled node again
+(Specification, section 5.3). A review of that section read only the
+requirements and the specification, worked each case by hand on the step
+table of section 5.3, and ran nothing of the project. It found sound the
+step timing against the capture rule of section 4, back-to-back and spaced
+siblings, the source of a parent's child sum for every distance from its
+closing child, hazard stalls at one to three cycles, long credit stalls (no
+deadlock, and no return into the stall range), two stalls in a row, a
+node's own result against its children's writes and against reads, the odd
+and even entries of a word, entry 1023, the root and the end of a pass, the
+bank write counts of the stripe and flat tiles, and the buffer select copy.
+The table below gives each failing or unclear case and what was done.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The change leaves no cycle of margin, and the specification gave no
+       timing for the new one-cycle paths (the decision to the macro pins,
+       the node total, the sibling adder).
+     - High
+     - Taken: placed and judged at the clock tree and global route in three
+       trials before a full pass (fourteenth-pass record). That pass missed
+       the clock skew and the slew limit on nets that the antenna repair
+       had routed round the `parents` macro, which a second global route
+       now prevents (fifteenth-pass record).
+     - Release run of 872bd80, run
+   * - L2
+     - A stalled node that still sent its sums read could meet an earlier
+       sibling's running-sum write of the same word.
+     - Medium
+     - Taken in the text: every read enable is gated by the decision, so a
+       stalled node reads nothing (section 5.3). The landing monitor counts
+       the stalls made while an earlier sibling's running sum is still to
+       be written, and `make landing` fails if none occurs.
+     - Wrapper assertion and landing check in the 12 bench runs, run (447
+       such stalls, in every run)
+   * - L3
+     - "Read" and "landed" are not defined. The count restarts at every
+       re-read, so counted from the first read a stalled node lands later.
+     - Medium
+     - Taken: the monitor prints the count from the first read of the word
+       in the pass beside its criteria (8 to 18 cycles), and section 5.3
+       states the reading of the requirement and that figure.
+     - Landing check, run
+   * - L4
+     - The cycle model still holds stalled nodes, and the pass is bound by
+       the busier bank's port-0 writes.
+     - Medium
+     - Taken: the model reads a stalled parent again (section 5.1). It
+       still has no result credits and no write ports, which section 5.1
+       states.
+     - Cycle report of the model, run
+   * - L5
+     - The landing figures do not show which stall cases the runs reached.
+     - Medium
+     - Taken: the monitor tells hazard and credit stalls apart at the ports
+       and prints the count of 13 stall cases in every run, and `make
+       landing` fails when a case is reached in no run. Two cases were
+       reached in none, so the adversarial case has a ninth tile that
+       reaches both (section 5.3).
+     - Landing check, run
+   * - L6
+     - The forwarding sources hold only if the result and history registers
+       shift on every edge.
+     - Low
+     - Taken in the text: they load on every edge (section 5.3).
+     - Bench output comparison, run
+   * - L7
+     - Stall rules left open: the order read in the cycle of a one-cycle
+       match, the priority of a hazard over a credit, no read after entry 0.
+     - Low
+     - Taken in the text (section 5.3).
+     - Bench runs, run, and the stall case of a hazard and a missing
+       credit together in the landing check
+   * - L8
+     - The child-sum select registers have no reset and could make the
+       operand register unknown after release, the failure class of
+       section 9.1.
+     - Low
+     - None in the design.
+     - Four-state simulation of the RTL and of the final netlist, run
+   * - L9
+     - The root's path through the pipeline is not stated.
+     - Low
+     - Taken in the text (section 5.3).
+     - Bench runs, run
+   * - L10
+     - The south row is mirrored, so port 1 of `sums` faces away from the
+       engine, and the upward reads use port 1.
+     - Medium
+     - Taken: the port 1 read-data registers of `sums` and the pixel
+       buffers sit at the engine, and the raw read data crosses in half a
+       cycle (section 5.3).
+     - Release run of 872bd80, run
+   * - L11
+     - Section 5.4 still describes the old stall rule, and the chain tile
+       figure predates the change.
+     - Low
+     - Taken: section 5.4 names the re-read and gives the new figure.
+     - Adversarial run of the bench, run
+   * - L12
+     - The cell count and utilization do not say whether they include the
+       change.
+     - Low
+     - Taken in the run record and the README, which give the counts of the
+       release run.
+     - Release run of 872bd80, run

@@ -506,7 +506,7 @@ workload and not a bound for every tile.
 
 The worst case per tile is the chain tile of the adversarial case, which
 takes 12,572 cycles in the adversarial run of the testbench
-(`+test=adversarial`, measured at 64 buckets). The cycle model, with its
+(`+test=adversarial`, at 32 buckets). The cycle model, with its
 slower engines, estimates 19,522 cycles for it at 32 buckets, with 5,120
 cycles in the tree walk, 6,144 in the upward pass and 6,138 in the downward
 pass (`model/cycle_report.py`). A chain makes every node wait in both passes and leaves one entry in the
