@@ -10,6 +10,8 @@
 # with an error (the stock rounds once stopped with GRT-0183, a heap
 # underflow, after 198 diodes) ends the session with the database of the
 # last completed round in place; the antenna check of sign-off judges it.
+source [file join [file dirname [info script]] antenna_guides.tcl]
+
 proc ::antenna_rounds {label} {
   set rounds 5
   set completed 0
@@ -19,8 +21,10 @@ proc ::antenna_rounds {label} {
       break
     }
     utl::info FLW 962 "$label: antenna round $round of $rounds, $over nets over the ratio"
+    set guides_before [::guide_snapshot]
     if {[catch {
           repair_antennas
+          ::guide_restore $guides_before "$label antenna round $round"
           detailed_route {*}$::route_args
         } message]} {
       ::route_session_stop "$label antenna round $round stopped: $message"

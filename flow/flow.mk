@@ -17,8 +17,9 @@ FLOORPLAN_SCRIPTS = flow/layout.mk flow/outline.tcl flow/floorplan.tcl flow/scan
 PLACE_SCRIPTS     = flow/placement_padding.tcl flow/repair_cells.tcl flow/scan_stitch.tcl flow/sram_outputs.tcl
 CTS_SCRIPTS       = flow/clock_route.mk flow/repair_cells.tcl flow/clock_trunk.tcl flow/clock_tree.tcl flow/placement_padding.tcl \
                     $(sort $(wildcard constraints/*))
-GRT_SCRIPTS       = flow/clock_route.mk flow/repair_cells.tcl flow/antenna.tcl flow/global_route.tcl flow/trunk_rule.tcl flow/route_overflow.tcl
-ROUTE_SCRIPTS     = flow/clock_route.mk flow/detail_route.tcl flow/route_session.tcl flow/antenna_rounds.tcl \
+GRT_SCRIPTS       = flow/clock_route.mk flow/repair_cells.tcl flow/antenna.tcl flow/global_route.tcl flow/trunk_rule.tcl flow/route_overflow.tcl \
+                    flow/antenna_guides.tcl
+ROUTE_SCRIPTS     = flow/clock_route.mk flow/detail_route.tcl flow/route_session.tcl flow/antenna_rounds.tcl flow/antenna_guides.tcl \
                     flow/eco_repair.tcl flow/eco.tcl flow/repair_cells.tcl flow/global_route.tcl flow/placement_padding.tcl \
                     flow/trunk_rule.tcl $(sort $(wildcard constraints/*))
 
