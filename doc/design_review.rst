@@ -507,9 +507,10 @@ The table below gives each failing or unclear case and what was done.
      - Taken: placed and judged at the clock tree and global route in three
        trials before a full pass (fourteenth-pass record). That pass missed
        the clock skew and the slew limit on nets that the antenna repair
-       had routed round the `parents` macro, which a second global route
-       now prevents (fifteenth-pass record).
-     - Release run of 872bd80, run
+       had routed round the `parents` macro. The flow now gives such nets
+       their guides from before the repair back (fifteenth-pass record),
+       and the release run met both (sixteenth-pass record).
+     - Release run of a5dd302, run
    * - L2
      - A stalled node that still sent its sums read could meet an earlier
        sibling's running-sum write of the same word.
@@ -577,7 +578,7 @@ The table below gives each failing or unclear case and what was done.
      - Taken: the port 1 read-data registers of `sums` and the pixel
        buffers sit at the engine, and the raw read data crosses in half a
        cycle (section 5.3).
-     - Release run of 872bd80, run
+     - Release run of a5dd302, run
    * - L11
      - Section 5.4 still describes the old stall rule, and the chain tile
        figure predates the change.
@@ -590,4 +591,4 @@ The table below gives each failing or unclear case and what was done.
      - Low
      - Taken in the run record and the README, which give the counts of the
        release run.
-     - Release run of 872bd80, run
+     - Release run of a5dd302, run

@@ -35,7 +35,7 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  47,098 (synthesis, release run of 91fab07)
+Standard cells                  47,253 (synthesis, release run of a5dd302)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -52,7 +52,7 @@ worse at 32 buckets than at 64 (section 6.7).
 
 The plan's 36,000 cells were too few for the units it lists. The design
 needs the cells below at 32 buckets, counted on the hierarchical netlist of
-the synthesis of the release run of 91fab07 (`make handoff-figures`).
+the synthesis of the release run of a5dd302 (`make handoff-figures`).
 Synthesis dissolves the port multiplexers of the memories into the top
 level, so that their constant requests fold, and their cells are counted
 with the top level. "Memories" holds the SRAM wrappers alone. The
@@ -62,18 +62,18 @@ for both passes.
 ==============================  ==========
 Unit                            Cells
 ==============================  ==========
-Aggregation engine              18,500
+Aggregation engine              18,534
 Ingest and prefix sums          7,005
 Edge sort                       6,356
-Tree sequencer                  3,935
-Output stage and divider        3,434
-Union-find                      2,507
-Register port, `clk_reg` half   2,112
+Tree sequencer                  4,060
+Output stage and divider        3,390
+Union-find                      2,446
+Register port, `clk_reg` half   2,123
 Register port, `clk_core` half  980
 Memories (wrappers)             624
-Top level, port multiplexers    1,485
+Top level, port multiplexers    1,575
 Tile control, resets            160
-Total                           47,098
+Total                           47,253
 ==============================  ==========
 
 2 Tile algorithm
@@ -918,7 +918,7 @@ their builder buffer goes round the macro. A leaf driver whose route from
 its builder buffer must pass a macro corner and is longer than 250 um that
 way hangs on a copy of that buffer, placed beside it at the same depth, so
 that the detour loads no other leaf driver's net. The copy is the same cell
-as its original, which is a `clkbuf_16` for all 12 copies of release 1.4.
+as its original, which is a `clkbuf_16` for all 9 copies of release 1.5.
 The copies are decided after the far leaf drivers have moved, by the route
 round the macro corner, and the move itself still measures straight
 distance (Design review, section 6, case C3). In release 1.3 one
@@ -941,8 +941,8 @@ balance left the routed skew at 0.74 ns where it saw 0.36 ns. At 0.15 to
 0.18 fF/um the mean error is within 0.08 ns and the spread 0.42 to 0.46 ns
 (the twelfth-pass record). The wire resistance has little effect on these
 figures. With 0.16 fF/um and the correction for leaves behind a macro, the
-release run of 91fab07 reads 0.486 ns of routed skew, 3.018 ns of insertion
-and 0.432 ns of clock-net transition at ss in the own clock check.
+release run of a5dd302 reads 0.464 ns of routed skew, 2.988 ns of insertion
+and 0.461 ns of clock-net transition at ss in the own clock check.
 
 The latest path has no balancing stage. Its stages and their delays at ss,
 from placement parasitics on the trial of the clock design, are listed below.
