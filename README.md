@@ -13,7 +13,10 @@ the long-life grade (ss, 1.60 V, 100 C, 6% aging derate).
 
 The picture shows the metal of the routed design (met1 to met5) from the
 GDS of the release run of a5dd302, drawn by `scripts/gds_picture.py`.
-The empty corner is the notch.
+The empty corner is the notch. `doc/layout_placed.png` shows the placed
+database of the same run (`scripts/layout_dump.py` and
+`scripts/layout_picture.py`): macros in brown, standard cells in blue, and
+the notch and placement blockages in grey.
 
 ## Status
 
