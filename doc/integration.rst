@@ -6,18 +6,22 @@ Sawatch-DPU Integration Datasheet
 =======
 
 Sawatch-DPU is delivered as a hard block, `sawatch_dpu`, on an L-shaped
-outline in sky130hd. It holds 47,098 standard cells after the synthesis
-of the release run of 91fab07 and ten SRAM macros, routes its signals on
+outline in sky130hd. It holds 47,253 standard cells after the synthesis
+of the release run of a5dd302 and ten SRAM macros, routes its signals on
 met1 to met4, and takes its supply from met5 straps that end on its edges.
 The matcher's tile buffers sit in the notch of the L. The function and the
 ports are given in the Specification and in the Interface Specification.
 
 `make views` writes the views below into `build/views`. They are made
-from the final database of the release run of 91fab07, and the figures of
+from the final database of the release run of a5dd302, and the figures of
 this datasheet come from that database unless a table says otherwise. The
-ECO round of that run found no timing, slew or capacitance miss on the
-routed design, with +0.195 ns of setup slack at the slow corner, and left
-the design as it was. The final database is therefore the routed one.
+routed design of that run had six slew violations at the slow corner, on
+two nets of the node total in the aggregation engine (1.18 ns at worst,
+against 1.0 ns). The ECO round repaired them with 12 new or resized cells
+and left no slew or capacitance violation, with +0.217 ns of setup slack at
+the slow corner and +0.075 ns of hold slack at the fast corner in the
+flow's own figures. The final database is therefore the routed design with
+that repair.
 
 =========================  ==========================  =================================================
 View                       File                        Made by
@@ -71,7 +75,7 @@ edge of the L, 1.0 um deep, 0.14 um wide on met2 and 0.30 um wide on met3.
 The position is the centre of the pin, and the budget is the external delay
 of section 4 in `func` and `aged`, in which `scan_en` and `test_mode` are
 held static. The table is written by `scripts/handoff_figures.py` from the
-final database of the release run of 91fab07.
+final database of the release run of a5dd302.
 
 ===========  ===================  =========  =====  ===============================  ===========
 Edge         Pin                  Direction  Layer  Position (um)                    Budget (ns)
@@ -109,7 +113,7 @@ inputs ``reg_wdata[31:8]``, behind which no gate lies, and the constant
 outputs ``out_data[14:11]``, driven by the low output of tie cells, whose
 LEF gives no diffusion area. The parent treats them as unprotected.
 
-The abstract was compared with the GDS of the release run of 91fab07 by
+The abstract was compared with the GDS of the release run of a5dd302 by
 `scripts/lef_gds_compare.py`. The bounding box and the boundary layer
 agree, no li1 or metal shape lies in the notch, and every one of the 151
 signal pins and 178 supply pin shapes has the same rectangle in the GDS,
@@ -127,12 +131,12 @@ targets are listed below.
 ==========  =========  ===========  ==========================  ==============================
 Clock       Function   Scan shift   Entry                       Insertion delay, ss / tt / ff
 ==========  =========  ===========  ==========================  ==============================
-`clk_core`  80 MHz     20 MHz       notch wall, inner corner    3.018 / 1.716 / 1.143 ns
-`clk_reg`   25 MHz     20 MHz       west edge                   1.388 / 0.793 / 0.540 ns
+`clk_core`  80 MHz     20 MHz       notch wall, inner corner    2.988 / 1.698 / 1.133 ns
+`clk_reg`   25 MHz     20 MHz       west edge                   1.393 / 0.794 / 0.539 ns
 ==========  =========  ===========  ==========================  ==============================
 
 The insertion delay is that of the latest register or SRAM clock pin, from
-the own clock checks of the release run of 91fab07, with each corner
+the own clock checks of the release run of a5dd302, with each corner
 extracted with the kit's rules of that corner. Both clocks are within the
 3.5 ns target at every corner. The parent must time the block
 with propagated clocks, because the models carry the insertion delay in
@@ -185,8 +189,8 @@ given. They are the constraints of the `func` and `aged` modes, which hold
 50 ns period, and both resets are held inactive by case analysis. Each
 external delay is counted from the clock edge as it reaches the block's
 registers, at the mean arrival of their clock pins. In sign-off of the
-release run of 91fab07 that arrival lies 2.797 ns (`clk_core`) and
-1.346 ns (`clk_reg`) after the clock pin at ss and 1.064 ns and 0.523 ns
+release run of a5dd302 that arrival lies 2.796 ns (`clk_core`) and
+1.346 ns (`clk_reg`) after the clock pin at ss and 1.063 ns and 0.520 ns
 after it at ff.
 
 ===============================  =======  =========  ===========  ===========
@@ -202,7 +206,7 @@ chain 0
 ===============================  =======  =========  ===========  ===========
 
 The block's use of each budget is given below, from the routed design of
-the release run of 91fab07 extracted at ss with the kit's maximum rules. The
+the release run of a5dd302 extracted at ss with the kit's maximum rules. The
 internal share is the period less the external delay and the setup
 uncertainty, and the use is that share less the worst setup slack at ss.
 The last column is the worst hold slack at ff. The table is written by
@@ -211,17 +215,17 @@ The last column is the worst hold slack at ff. The table is written by
 =================  =============  =============  =====================  =====================  ===================
 Ports              External (ns)  Internal (ns)  Used, func ss (slack)  Used, aged ss (slack)  Hold slack, func ff
 =================  =============  =============  =====================  =====================  ===================
-``in_*`` inputs    4.40           7.70           6.39 (+1.313)          6.67 (+1.027)          +0.133
-``in_*`` outputs   4.40           7.70           2.10 (+5.602)          2.22 (+5.480)          +0.540
-``out_*`` inputs   6.25           5.85           4.59 (+1.255)          4.80 (+1.046)          +0.156
-``out_*`` outputs  6.25           5.85           1.36 (+4.492)          1.44 (+4.411)          +0.281
-``reg_*`` inputs   18.00          20.80          8.66 (+12.137)         9.13 (+11.673)         +0.156
-``reg_*`` outputs  18.00          20.80          1.19 (+19.615)         1.26 (+19.543)         +0.227
+``in_*`` inputs    4.40           7.70           5.75 (+1.946)          6.01 (+1.685)          +0.192
+``in_*`` outputs   4.40           7.70           2.08 (+5.615)          2.20 (+5.497)          +0.517
+``out_*`` inputs   6.25           5.85           4.83 (+1.016)          5.06 (+0.789)          +0.287
+``out_*`` outputs  6.25           5.85           1.29 (+4.555)          1.38 (+4.473)          +0.271
+``reg_*`` inputs   18.00          20.80          9.28 (+11.519)         9.78 (+11.022)         +0.148
+``reg_*`` outputs  18.00          20.80          1.38 (+19.419)         1.47 (+19.333)         +0.155
 =================  =============  =============  =====================  =====================  ===================
 
-The matcher inputs are the tightest budget, with 1.027 ns left at
-`in_valid` at end of life, and they also have the least hold margin at ff
-(0.133 ns at `in_data[29]`). A parent that balances its own
+The frame writer's `out_ready` is the tightest budget, with 0.789 ns left
+at end of life, and the register port inputs have the least hold margin at
+ff (0.148 ns at `reg_req`). A parent that balances its own
 registers to the block's clock pin rather than to the block's registers
 moves every budget by the insertion delay above.
 
@@ -256,8 +260,8 @@ The parent must observe three rules:
 
 - Time the block with propagated clocks. The models' clock tree arcs stand
   for the block's insertion delay, and with an ideal clock OpenSTA leaves
-  it out of every arc. In the release run of 91fab07 these arcs are 0.29
-  to 3.01 ns.
+  it out of every arc. In the release run of a5dd302 these arcs are 0.30
+  to 2.96 ns.
 - Keep the parent's OCV derates off the model cell (for example
   `set_timing_derate -cell_delay 1.0` on its library cell), since its arcs
   already hold the block's derates.
@@ -270,22 +274,22 @@ The parent must observe three rules:
 `scripts/model_compare.py` times each model in OpenSTA, in a wrapper with
 the mode's periods and loads, and compares every port arc with the routed
 design under the mode's derates. The largest differences on the release
-run of 91fab07 are given below, for the delivered models and for the
+run of a5dd302 are given below, for the delivered models and for the
 output of `write_timing_model` alone.
 
 =====  ===========================  ================  ==========================
 Model  Arcs                         Delivered model   `write_timing_model` alone
 =====  ===========================  ================  ==========================
-ss     input setup                  0.01 ps           -897 ps (`reg_addr[0]`)
-ss     input hold                   -0.01 ps          -229 ps (`in_last`)
-ss     output, latest arrival       -0.01 ps          -374 ps (`scan_out[1]`)
-ff     input setup                  0.01 ps           -141 ps (`reg_addr[0]`)
-ff     input hold                   0.00 ps           -84 ps (`in_last`)
-ff     output, earliest arrival     0.01 ps           +128 ps (`scan_out[1]`)
+ss     input setup                  0.01 ps           -954 ps (`reg_addr[1]`)
+ss     input hold                   0.01 ps           -226 ps (`in_last`)
+ss     output, latest arrival       -0.01 ps          -384 ps (`scan_out[1]`)
+ff     input setup                  0.01 ps           -147 ps (`reg_addr[1]`)
+ff     input hold                   0.00 ps           -81 ps (`in_last`)
+ff     output, earliest arrival     -0.01 ps          +132 ps (`scan_out[1]`)
 =====  ===========================  ================  ==========================
 
 A negative difference is a margin or an arrival that the model gives too
-small. Without the derates the ss model would hide up to 0.90 ns of setup
+small. Without the derates the ss model would hide up to 0.95 ns of setup
 on the register port, and the ff model would place outputs up to 0.13 ns
 later than they arrive, which hides hold at the parent.
 
@@ -294,14 +298,15 @@ later than they arrive, which hides hold at the parent.
 
 The block has full scan with eight chains, stitched at layout. Each chain
 stays in one clock, so no chain has a lockup latch. The chains are listed
-below, from the final netlist of the release run of 91fab07.
+below, from the final netlist of the release run of a5dd302.
 
-=======  ==========  ============  ============  =============
-Chain    Clock       Flip-flops    Input         Output
-=======  ==========  ============  ============  =============
-0        `clk_reg`   320           `scan_in[0]`  `scan_out[0]`
-1 to 7   `clk_core`  974 each      `scan_in[n]`  `scan_out[n]`
-=======  ==========  ============  ============  =============
+==========  ==========  ============  ============  =============
+Chain       Clock       Flip-flops    Input         Output
+==========  ==========  ============  ============  =============
+0           `clk_reg`   320           `scan_in[0]`  `scan_out[0]`
+1, 3, 5     `clk_core`  970 each      `scan_in[n]`  `scan_out[n]`
+2, 4, 6, 7  `clk_core`  971 each      `scan_in[n]`  `scan_out[n]`
+==========  ==========  ============  ============  =============
 
 Each scan input drives a port buffer, which the flow places at the pin
 when it stitches the chains. On `scan_in[3]`, `scan_in[4]` and
@@ -351,16 +356,16 @@ supply shape lies in the notch.
 
 The block's own static drop was judged at ss with 6 mW of full activity
 added to the Liberty power of every SRAM and an ideal source at each of the
-140 strap ends. Sign-off of the release run of 91fab07 gave the figures
-below, at 139.1 mW in all, of which 101.6 mW are in the SRAMs (9.0 to
+140 strap ends. Sign-off of the release run of a5dd302 gave the figures
+below, at 139.3 mW in all, of which 101.6 mW are in the SRAMs (9.0 to
 10.5 mW each). The worst point of both rails lies at the macro of
 `u_sums_1`, at (1845.75 um, 247.13 um).
 
 ======  ======================  ======  ===================================
 Rail    Block drop              Limit   Left to the parent up to the ends
 ======  ======================  ======  ===================================
-`VDD`   0.59% (9.40 mV)         3%      2.41% (38.6 mV)
-`VSS`   0.47% (7.60 mV)         3%      2.53% (40.4 mV)
+`VDD`   0.59% (9.41 mV)         3%      2.41% (38.6 mV)
+`VSS`   0.48% (7.61 mV)         3%      2.52% (40.4 mV)
 ======  ======================  ======  ===================================
 
 The drops of the two levels add, so the parent's grid must hold the drop
@@ -371,45 +376,51 @@ last column, judged at the same conditions.
 =============
 
 The kit gives the SRAM macros a typical view only. The flow and sign-off of
-the release run of 91fab07 time them at ss and ff with views scaled from the
+the release run of a5dd302 time them at ss and ff with views scaled from the
 typical one by the kit's standard-cell delay ratio between that corner and
 typical (1.722 at ss, 0.675 at ff), and the SRAM arcs keep a 10% derate
 each way on top. All figures of this datasheet that include SRAM arcs are
-therefore estimates. At ss in both modes, and in `aged` at tt, the flow's
-own timing binds on the union-find hop on port 0 of `u_parents`, from the
-read data (`dout0[30]`) back to the address (`addr0[3]`) of the same
-macro. The other corners bind on paths from the read data of port 1 of
-that macro (Results, section 1). Sign-off binds on the same paths, with
-+0.499 ns in `func` and +0.195 ns in `aged` at ss.
+therefore estimates. At ss in both modes the flow's own timing binds on the
+union-find hop on port 0 of `u_parents`, from the read data (`dout0[30]`)
+back to the address (`addr0[4]`) of the same macro. At tt and ff it binds
+on the same hop on port 1 (Results, section 1). Sign-off binds on the same
+paths, with +0.515 ns in `func` and +0.216 ns in `aged` at ss.
 
 9 Open items
 ============
 
-The block is not signed off. In sign-off of the release run of 91fab07
+The block is not signed off. In sign-off of the release run of a5dd302
 27 checks pass, among them slack, clocks, electrical, antenna, routing, DRC
 and LVS, and the mutants check stays open on its row of the pending list.
 The items below, those of the sign-off run, of the own checks and of the
 sign-off command itself, are still open.
 
 ==================================  ==========================================  ==========================================
-Item                                Release run of 91fab07                      Effect at integration
+Item                                Release run of a5dd302                      Effect at integration
 ==================================  ==========================================  ==========================================
-Clock trunk layers                  2,498 runs off met3 and met4 on             internal
-                                    `clk_core` and 46 on `clk_reg`
-Up-pass landing                     0 of 12 bench runs pass. Counted from the   none at the ports; the sign-off
-                                    read of its order word, a node lands in     testbench passes
-                                    its parent's sum 11 to 46 cycles later,
-                                    against 8. Counted from its decision,
-                                    every node lands in 8 cycles.
+Clock trunk layers                  2,549 runs off met3 and met4 on             internal
+                                    `clk_core` and 51 on `clk_reg`
 Accuracy                            largest error of a filled pixel 0.671,      filled pixels are less accurate than
                                     against 0.25, and largest tile median       the Specification gives (section 6.7)
-                                    0.242, against 0.0625, at 32 buckets
+                                    0.242, against 0.0625, at 32 buckets,
+                                    from the format study of the model
 Mutation score                      25 of 30, against 26                        none
 Clock-path slew in sign-off         a fault of the sign-off command, whose      none, because the own clock check holds
                                     slew check holds clock pins to 1.0 ns and   every clock net to 0.6 ns and passes
                                     not to the SDC's clock-path limit of
                                     0.6 ns
 ==================================  ==========================================  ==========================================
+
+The up-pass landing item of the release run of 91fab07 is closed. There
+every node landed in its parent's sum 8 cycles after its decision but 11 to
+46 cycles after the read of its order word, because of the read-ahead queue
+and the request registers of the upward pass. The upward pass now reads
+every node from the order list with no queue, decides it from the capture
+register of the order memory and sends its reads straight to the macro
+pins (Specification, section 5.3). In the release run of a5dd302 all 12
+runs of the landing check pass, and every node lands 8 cycles after the
+read of its order word and 6 cycles after its decision (run record of the
+sixteenth pass).
 
 The clock-net transition item of the release run of 7143371 is closed.
 There the builder buffer that drove the clock gate copy
@@ -420,8 +431,8 @@ gives every leaf driver behind a macro, whose route from its builder buffer
 must pass a macro corner and is longer than 250 um that way, a copy of that
 buffer, placed beside it at the same depth, and corrects the balance of
 those leaves by a trial global route (Specification, section 8.1). In the
-release run of 91fab07, 12 copies drive 22 such leaf drivers, and the worst
-clock-net transition is 0.432 ns at ss (Results, section 2.3). The item was
+release run of a5dd302, 9 copies drive 16 such leaf drivers, and the worst
+clock-net transition is 0.461 ns at ss (Results, section 2.3). The item was
 closed by the third attempt (run record of the thirteenth pass).
 
 The clock-path limit of 0.6 ns is set in the effective SDC of every
@@ -437,8 +448,8 @@ instead of the platform's 0.215 fF/um (Specification, section 8.1). The
 routed `clk_core` skew at ss fell from 0.738 ns on the database of the
 release run of 61e4876 to 0.562 ns in the release run of 7143371, both
 read by the own clock check with the kit's rules of each corner (run record
-of the twelfth pass, section 2). It is 0.486 ns in the release run of
-91fab07.
+of the twelfth pass, section 2). It is 0.464 ns in the release run of
+a5dd302.
 
 The slew, capacitance, port buffer and antenna items of the release run of
 a10a1a2 are closed. Their causes and the changes that closed them are
@@ -456,10 +467,13 @@ given in the run record of the ninth pass, sections 1 and 2:
   the route adds later.
 - Each scan input gets a port buffer when the chains are stitched.
 
-In the release run of 91fab07 the worst slew is 0.99 ns at ss, against
-1.0 ns, at the antenna diode `ANTENNA_1646` on the data net from the
-buffer `place7516` to `u_output_stage/pixels_p1_addr[4]`. No pin exceeds
-its capacitance or fanout limit in any mode or corner, every input port
-meets a buffer, and no net breaks an antenna rule. The route needed all
-five of its antenna rounds, after which no net was over the ratio, and the
-ECO round changed nothing.
+In the release run of a5dd302 the worst slew is 0.90 ns at ss, against
+1.0 ns, at the scan input of `u_weights_0/p1_rdata[26]`, on the net from
+`u_aggregation/keep_factor[15]`. No pin exceeds its capacitance or fanout
+limit in any mode or corner, every input port meets a buffer, and no net
+breaks an antenna rule. The antenna repair after the global route had
+sent 4 nets on detours, and each got its guides from before the repair
+back (the guides of one had grown from 531 um to 2,760 um). The route then
+needed three of its five antenna rounds, with 65, 4 and 1 nets over the
+ratio, after which no net was over it. The ECO round's repair left no net
+over the ratio either.

@@ -522,7 +522,7 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - +0.106
      - 0
      - 3599.5 x 2399.0
-     - sixteenth pass; the upward pass without read-ahead with its stall-case coverage, and the guide restore after the antenna repair: 4 nets given their guides back at global route, antenna rounds 65 to 4 to 1 to 0, 6 short-net slew violations repaired by the ECO round; clk_core skew 0.464 ns at ss, worst data slew 0.896 ns at ss, landing 8 to 8 cycles in 12 of 12 runs; SIGNOFF OPEN (mutants only); release 1.5
+     - sixteenth pass; the upward pass without read-ahead with its stall-case coverage, and the guide restore after the antenna repair: 4 nets given their guides back at global route, antenna rounds 65 to 4 to 1 to 0, 6 slew violations on two nets of the node total repaired by the ECO round; clk_core skew 0.464 ns at ss, worst data slew 0.896 ns at ss, landing 8 to 8 cycles in 12 of 12 runs; SIGNOFF OPEN (mutants only); release 1.5
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
