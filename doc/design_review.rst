@@ -148,14 +148,16 @@ to S5 below, and simulation of the RTL found S6. S2 and S6 are still open.
 |      | or the core is in reset, the port hangs and  |          | COMMIT[0] and STATUS[3].                 |                                    |
 |      | not even STATUS can be read.                 |          |                                          |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| S6   | A node's group sum reaches its parent's word | Medium   | The group sum is written from the adder, | Landing monitor of the testbench   |
-|      | of `sums_0` or `sums_1` 9 cycles after the   |          | and every child writes the running sum   | (`make landing`), run: every node  |
-|      | node is read from the order list, one cycle  |          | of its group (Specification, section     | lands 8 cycles after its decision; |
-|      | over the 8 of the Specification, section     |          | 5.3), so every child lands 8 cycles      | 0 of 12 runs pass, every node 11   |
-|      | 5.3. It reaches the forwarding register      |          | after it leaves the order queue. From    | to 46 cycles from the order word   |
-|      | after 8 cycles.                              |          | the read of the order word, 11 to 46.    | read. Open                         |
-|      |                                              |          | Open, since the requirement counts from  |                                    |
-|      |                                              |          | that read.                               |                                    |
+| S6   | A node's group sum reaches its parent's word | Medium   | Taken in three steps (Specification,     | Landing monitor of the testbench   |
+|      | of `sums_0` or `sums_1` 9 cycles after the   |          | section 5.3). The group sum is written   | (`make landing`), release run of   |
+|      | node is read from the order list, one cycle  |          | from the adder, every child writes the   | a5dd302: 12 of 12 runs pass, every |
+|      | over the 8 of the Specification, section     |          | running sum of its group, and the upward | node 8 to 8 cycles from its read   |
+|      | 5.3. It reaches the forwarding register      |          | pass reads every node from the order     |                                    |
+|      | after 8 cycles.                              |          | list with no read-ahead queue and        |                                    |
+|      |                                              |          | decides it from the order memory's       |                                    |
+|      |                                              |          | capture register, so every child lands 8 |                                    |
+|      |                                              |          | cycles after the read it is decided      |                                    |
+|      |                                              |          | from.                                    |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 4 Review of the clock, SRAM view, scan and landing changes
@@ -391,9 +393,10 @@ case and what was done.
 |      | result left by the previous pass.            |          | after every closing child                |                                    |
 |      |                                              |          | (Specification, section 5.3).            |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| U9   | The section said every child meets the       | Low      | Taken: the text and the status of the    | Landing check, run: 0 of 12 runs   |
-|      | limit, while the count from the order list   |          | figures say the limit is missed          | pass                               |
-|      | read, which the requirement uses, is missed. |          | (Specification, sections 5.3 and 10).    |                                    |
+| U9   | The section said every child meets the       | Low      | Taken: the text and the status of the    | Landing check, release run of      |
+|      | limit, while the count from the order list   |          | figures said the limit was missed until  | a5dd302: 12 of 12 runs pass        |
+|      | read, which the requirement uses, is missed. |          | the upward pass without read-ahead met   |                                    |
+|      |                                              |          | it (Specification, sections 5.3 and 10). |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 6 Review of the clock leaves behind macros

@@ -1165,7 +1165,8 @@ have.
 | Up-pass landing (5.3)               | Landing check on the 12 bench runs     | Measured, met in both counts             |
 |                                     | (`make landing`)                       |                                          |
 +-------------------------------------+----------------------------------------+------------------------------------------+
-| Cell counts (1)                     | First synthesis, before placement      | Measured                                 |
+| Cell counts (1)                     | Synthesis of the release run of        | Measured                                 |
+|                                     | a5dd302                                |                                          |
 +-------------------------------------+----------------------------------------+------------------------------------------+
 | Outline and utilization (7.1),      | Flow and floorplan check at commit     | Measured                                 |
 | floorplan check (7.3)               | e41b49e                                |                                          |
@@ -1177,10 +1178,12 @@ have.
 +-------------------------------------+----------------------------------------+------------------------------------------+
 
 The mutation check catches 25 of 30 mutants against a bar of 26 and stays
-open. It catches 17 of 20 in the control draw against a bar of 14 (run
-records on the mutation check and on the verification closure). Line and
-branch coverage is 99.5% and 99.4% at 32 buckets. The first full pass to
-GDS (run record on the first full flow pass) misses the clock targets of
-section 8.1 at ss (1.93 ns of skew, 4.43 ns of insertion delay) and setup
-at ss by 2.43 ns in `func` and 3.13 ns in `aged`; its other figures and
-the checks that had not reported are listed in that record.
+open. It catches 16 of 20 in the control draw against a bar of 14, in the
+release run of a5dd302 (run records on the mutation check and on the
+verification closure). Line and branch coverage is 99.5% and 99.4% at 32
+buckets. The release run of a5dd302 meets the clock targets of section 8.1
+at every corner, with 0.464 ns of skew and 2.988 ns of insertion delay at
+ss, and setup at ss with +0.515 ns in `func` and +0.216 ns in `aged`
+(sixteenth-pass record). The first full pass to GDS missed the clock
+targets by far (1.93 ns of skew and 4.43 ns of insertion delay at ss) and
+setup at ss by 2.43 ns in `func` (run record on the first full flow pass).
