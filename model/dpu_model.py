@@ -271,7 +271,7 @@ class PairFormat:
         exponent = exponent + drop - shift
         if exponent <= 0:
             return ZERO
-        return self.check((exponent, mantissa, numerator))
+        return self.check((exponent, mantissa, min(numerator, self.num_max)))
 
     def add(self, first, second):
         if first[0] == 0:
@@ -290,7 +290,7 @@ class PairFormat:
             mantissa = (mantissa + 1) >> 1
             numerator = (numerator + 1) >> 1
             exponent += 1
-        return self.check((exponent, mantissa, numerator))
+        return self.check((exponent, mantissa, min(numerator, self.num_max)))
 
     def check(self, pair):
         exponent, mantissa, numerator = pair
