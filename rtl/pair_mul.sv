@@ -132,12 +132,14 @@ module pair_mul #(
     logic [NP_W:0]         num_result;
     logic signed [E_W-1:0] exp_result;
     logic                  underflow;
+    logic                  num_overflow;
 
     assign den_rounded = {1'b0, norm_den[D_W:1]} + {{D_W{1'b0}}, norm_den[0]};
     assign num_rounded = {1'b0, norm_num[NP_W:1]} + {{NP_W{1'b0}}, norm_num[0]};
     assign carry       = den_rounded[D_W];
     assign den_result  = carry ? {1'b1, {(D_W-1){1'b0}}} : den_rounded[D_W-1:0];
     assign num_result  = carry ? (num_rounded + 1'b1) >> 1 : num_rounded;
+    assign num_overflow = num_result[NP_W:NUM_W] != '0;
     assign exp_result  = E_W'(norm_exp) + E_W'(norm_shift) + E_W'(carry) - E_W'(SHIFT);
     assign underflow   = norm_zero | (exp_result <= 0);
 
@@ -145,7 +147,8 @@ module pair_mul #(
         if (underflow) begin
             product <= '0;
         end else begin
-            product <= {exp_result[EXP_W-1:0], den_result[FRAC_W-1:0], num_result[NUM_W-1:0]};
+            product <= {exp_result[EXP_W-1:0], den_result[FRAC_W-1:0],
+                        num_overflow ? {NUM_W{1'b1}} : num_result[NUM_W-1:0]};
         end
     end
 

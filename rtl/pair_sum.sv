@@ -43,8 +43,11 @@ module pair_sum #(
     logic [NUM_W-1:0] num_result;
     logic [EXP_W-1:0] exp_result;
 
+    // Without a denominator carry the numerator can pass the field, since N and
+    // D are rounded apart and N / D drifts above 127 / 64. It saturates there.
     assign den_result = carry ? den_total_up[D_W:1] : den_total[D_W-1:0];
-    assign num_result = carry ? num_total_up[NUM_W:1] : num_total[NUM_W-1:0];
+    assign num_result = carry           ? num_total_up[NUM_W:1] :
+                        num_total[NUM_W] ? {NUM_W{1'b1}}         : num_total[NUM_W-1:0];
     assign exp_result = big_exp + {{(EXP_W-1){1'b0}}, carry};
 
     assign sum = {exp_result, den_result[FRAC_W-1:0], num_result};
