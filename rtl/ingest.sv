@@ -65,8 +65,6 @@ module ingest #(
   logic        drop_first_q;
   logic        ready_q;
   logic        hist_ready_q;
-  logic        short_q;
-  logic        long_q;
 
   logic        transfer;
   logic        take_pixel;
@@ -139,14 +137,10 @@ module ingest #(
       drop_first_q <= 1'b0;
       ready_q      <= 1'b0;
       hist_ready_q <= 1'b0;
-      short_q      <= 1'b0;
-      long_q       <= 1'b0;
     end else begin
       phase_q <= phase_d;
       drop_q  <= drop_d;
       ready_q <= (phase_d != IDLE) & (drop_d | (phase_d == ACCEPT));
-      short_q <= take_pixel & in_last & (phase_d == PAD);
-      long_q  <= take_drop & drop_first_q;
 
       if (clear_hist) begin
         count_q <= '0;
@@ -173,8 +167,10 @@ module ingest #(
   assign busy       = (phase_q != IDLE);
   assign in_ready   = ready_q;
   assign hist_ready = hist_ready_q;
-  assign short_tile = short_q;
-  assign long_tile  = long_q;
+  // Strobes in the cycle of the transfer, registered by reg_core, which the
+  // core reset does not clear, so a transfer just before that reset counts.
+  assign short_tile = take_pixel & in_last & (phase_d == PAD);
+  assign long_tile  = take_drop & drop_first_q;
 
   // ============================================================================
   // Event stage: pixel capture, line buffer read, pixel memory write

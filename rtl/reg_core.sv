@@ -8,6 +8,7 @@ module reg_core #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 quiesce,
+  input  logic                 core_rst_n,
   input  logic                 core_quiesce,
   input  logic                 test_mode,
 
@@ -26,7 +27,7 @@ module reg_core #(
 
   input  logic                 short_tile,
   input  logic                 long_tile,
-  input  logic                 tile_done,
+  input  logic                 tile_sent,
   output logic                 short_seen,
   output logic                 long_seen,
   output logic                 core_running
@@ -41,6 +42,9 @@ module reg_core #(
   logic [15:0] short_count;
   logic [15:0] long_count;
   logic [31:0] read_value;
+  logic        short_event;
+  logic        long_event;
+  logic        tile_event;
 
   // ----------------------------------------------------------------------------
   // Synchronizers from clk_reg
@@ -64,8 +68,9 @@ module reg_core #(
   // ----------------------------------------------------------------------------
   // The early warning covers the whole core reset, and this flop follows it by
   // one cycle, so it falls before the reset asserts and rises after release.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // It is on the core reset, so a register reset leaves STATUS[6] alone.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       core_running <= 1'b0;
     end else begin
       core_running <= ~core_quiesce;
@@ -117,32 +122,54 @@ module reg_core #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_ack   <= 1'b0;
-      access_rdata <= 32'b0;
+      access_ack <= 1'b0;
     end else if (perform) begin
-      access_ack   <= 1'b1;
-      access_rdata <= access_write ? 32'b0 : read_value;
+      access_ack <= 1'b1;
     end else if (!access_req_sync) begin
       access_ack <= 1'b0;
+    end
+  end
+
+  // The read data has no reset. This half enters the register reset before
+  // reg_port, which may still take the acknowledge, so the data must stay
+  // as read until the next access.
+  always_ff @(posedge clk) begin
+    if (perform) begin
+      access_rdata <= access_write ? 32'b0 : read_value;
     end
   end
 
   // ----------------------------------------------------------------------------
   // Sticky flags and counters
   // ----------------------------------------------------------------------------
+  // The transfer strobes come straight from the stream handshakes and are
+  // registered here, since the core reset can clear the stream logic in the
+  // cycle after a transfer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_event <= 1'b0;
+      long_event  <= 1'b0;
+      tile_event  <= 1'b0;
+    end else begin
+      short_event <= short_tile;
+      long_event  <= long_tile;
+      tile_event  <= tile_sent;
+    end
+  end
+
   // A tile event in the cycle of a clear wins, so no event is lost.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       short_seen <= 1'b0;
       long_seen  <= 1'b0;
     end else begin
-      if (short_tile) begin
+      if (short_event) begin
         short_seen <= 1'b1;
       end else if (perform && access_write && access_clear[0]) begin
         short_seen <= 1'b0;
       end
 
-      if (long_tile) begin
+      if (long_event) begin
         long_seen <= 1'b1;
       end else if (perform && access_write && access_clear[1]) begin
         long_seen <= 1'b0;
@@ -156,15 +183,15 @@ module reg_core #(
       short_count <= 16'b0;
       long_count  <= 16'b0;
     end else begin
-      if (tile_done) begin
+      if (tile_event) begin
         tiles_out <= tiles_out + 32'd1;
       end
 
-      if (short_tile && short_count != 16'hffff) begin
+      if (short_event && short_count != 16'hffff) begin
         short_count <= short_count + 16'd1;
       end
 
-      if (long_tile && long_count != 16'hffff) begin
+      if (long_event && long_count != 16'hffff) begin
         long_count <= long_count + 16'd1;
       end
     end

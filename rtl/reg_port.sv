@@ -73,6 +73,7 @@ module reg_port #(
   logic               core_running_sync;
 
   logic               start;
+  logic               complete;
   logic               is_table;
   logic [6:0]         table_index;
   logic [INDEX_W-1:0] entry;
@@ -85,7 +86,9 @@ module reg_port #(
   // Synchronizers from clk_core
   // ----------------------------------------------------------------------------
   // STATUS is read on this side from these level copies, so it answers while
-  // the core is in reset and can report that reset in bit 6.
+  // the core is in reset and can report that reset in bit 6. The copies have
+  // no reset, so they hold the core's state through a register reset and are
+  // right in the first access after it.
   sync_bit u_sync_commit_ack (
     .clk   (clk),
     .rst_n (rst_n),
@@ -100,35 +103,45 @@ module reg_port #(
     .q     (access_ack_sync)
   );
 
-  sync_bit u_sync_short_seen (
+  sync_bit #(
+    .RESET (1'b0)
+  ) u_sync_short_seen (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (short_seen),
     .q     (short_seen_sync)
   );
 
-  sync_bit u_sync_long_seen (
+  sync_bit #(
+    .RESET (1'b0)
+  ) u_sync_long_seen (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (long_seen),
     .q     (long_seen_sync)
   );
 
-  sync_bit u_sync_traversal_busy (
+  sync_bit #(
+    .RESET (1'b0)
+  ) u_sync_traversal_busy (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (traversal_busy),
     .q     (traversal_busy_sync)
   );
 
-  sync_bit u_sync_construction_busy (
+  sync_bit #(
+    .RESET (1'b0)
+  ) u_sync_construction_busy (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (construction_busy),
     .q     (construction_busy_sync)
   );
 
-  sync_bit u_sync_core_running (
+  sync_bit #(
+    .RESET (1'b0)
+  ) u_sync_core_running (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (core_running),
@@ -152,6 +165,10 @@ module reg_port #(
                                 reg_addr == ADDR_LONG_COUNT);
 
   assign start = (state == IDLE) && reg_req && !quiesce && !(needs_core && access_ack_sync);
+
+  // No access completes once a register reset is on its way, so an
+  // acknowledge never rises in the cycles before the reset clears it.
+  assign complete = (state == CROSSING) && access_ack_sync && !quiesce;
 
   assign status_value = {25'b0,
                          ~core_running_sync,
@@ -206,7 +223,7 @@ module reg_port #(
         end
 
         CROSSING: begin
-          if (access_ack_sync) begin
+          if (complete) begin
             access_req <= 1'b0;
             reg_ack    <= 1'b1;
             reg_rdata  <= access_rdata;
@@ -242,7 +259,7 @@ module reg_port #(
       table_refused <= 1'b0;
     end else if (start && reg_we && table_present && commit_pending) begin
       table_refused <= 1'b1;
-    end else if (state == CROSSING && access_ack_sync && access_write && reg_wdata[2]) begin
+    end else if (complete && access_write && reg_wdata[2]) begin
       table_refused <= 1'b0;
     end
   end

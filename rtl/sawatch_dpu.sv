@@ -95,7 +95,7 @@ module sawatch_dpu #(
 
   logic                 short_tile;
   logic                 long_tile;
-  logic                 tile_done;
+  logic                 tile_sent;
   logic                 construction_busy;
   logic                 traversal_busy;
 
@@ -130,12 +130,15 @@ module sawatch_dpu #(
     .core_running      (core_running)
   );
 
+  assign tile_sent = out_valid & out_ready & out_last;
+
   reg_core #(
     .BUCKETS (BUCKETS)
   ) u_reg_core (
     .clk            (clk_core),
     .rst_n          (reg_core_rst_n),
     .quiesce        (reg_core_quiesce),
+    .core_rst_n     (core_rst_n),
     .core_quiesce   (core_quiesce),
     .test_mode      (test_mode),
     .commit_req     (commit_req),
@@ -151,7 +154,7 @@ module sawatch_dpu #(
     .access_rdata   (access_rdata),
     .short_tile     (short_tile),
     .long_tile      (long_tile),
-    .tile_done      (tile_done),
+    .tile_sent      (tile_sent),
     .short_seen     (short_seen),
     .long_seen      (long_seen),
     .core_running   (core_running)
@@ -216,8 +219,7 @@ module sawatch_dpu #(
     .aggregating            (aggregating),
     .draining               (draining),
     .construction_busy      (construction_busy),
-    .traversal_busy         (traversal_busy),
-    .tile_done              (tile_done)
+    .traversal_busy         (traversal_busy)
   );
 
   // ============================================================================

@@ -36,8 +36,7 @@ module tile_control (
   output logic       draining,
 
   output logic       construction_busy,
-  output logic       traversal_busy,
-  output logic       tile_done
+  output logic       traversal_busy
 );
 
   typedef enum logic [2:0] {
@@ -196,13 +195,11 @@ module tile_control (
       aggregation_start_up   <= 1'b0;
       aggregation_start_down <= 1'b0;
       output_start           <= 1'b0;
-      tile_done              <= 1'b0;
     end else begin
       sequencer_start        <= launch_traverse;
       aggregation_start_up   <= traversal_busy && traverse_phase == SEQUENCE && sequencer_done;
       aggregation_start_down <= traversal_busy && traverse_phase == PASS_UP && aggregation_done;
       output_start           <= traversal_busy && traverse_phase == PASS_DOWN && aggregation_done;
-      tile_done              <= traversal_busy && traverse_phase == OUTPUT && output_done;
 
       if (launch_traverse) begin
         traversal_busy  <= 1'b1;
