@@ -14,7 +14,7 @@ prefix.
 ==============  ===  =====  ==========  ==========  ================================================
 Port            Dir  Width  Clock       Edge        Function
 ==============  ===  =====  ==========  ==========  ================================================
-`clk_core`      in   1                  notch       core clock, 80 MHz
+`clk_core`      in   1                  notch       core clock, up to 80 MHz
 `rst_core_n`    in   1      async       notch       core reset, active low
 `in_valid`      in   1      `clk_core`  notch       input pixel valid
 `in_ready`      out  1      `clk_core`  notch       block takes the input pixel
@@ -24,7 +24,7 @@ Port            Dir  Width  Clock       Edge        Function
 `out_ready`     in   1      `clk_core`  south       frame writer takes the output pixel
 `out_data`      out  16     `clk_core`  south       output pixel (section 2)
 `out_last`      out  1      `clk_core`  south       1024th pixel of a tile
-`clk_reg`       in   1                  west        register clock, 25 MHz
+`clk_reg`       in   1                  west        register clock, up to 25 MHz
 `rst_reg_n`     in   1      async       west        register reset, active low
 `reg_req`       in   1      `clk_reg`   west        access request
 `reg_we`        in   1      `clk_reg`   west        1 for a write, 0 for a read
@@ -37,6 +37,13 @@ Port            Dir  Width  Clock       Edge        Function
 `scan_in`       in   8                  west        scan chain inputs
 `scan_out`      out  8                  west        scan chain outputs, tied to 0 in the RTL
 ==============  ===  =====  ==========  ==========  ================================================
+
+Each clock may run at any frequency up to its rated one, in any ratio to
+the other. Every crossing between them is a handshake or a held bus
+qualified by a synchronizer, and the two halves of the register crossing
+may enter a register reset in either order (Specification, section 9.3).
+The acknowledge bound of section 4.1 holds while `clk_core` runs at least
+as fast as `clk_reg`.
 
 The timing budgets at the ports are given below as external delays from the
 clock edge. The internal figure is what is left of the period after the
@@ -162,16 +169,19 @@ refused table writes. Outside either reset an access is acknowledged within
 ID, COMMIT, CONFIG, the TABLE entries and every STATUS read are served by
 `reg_port` on `clk_reg`. STATUS bits 0, 1, 4, 5 and 6 come from `clk_core`
 through synchronizers, so they follow the core by two or three `clk_reg`
-cycles. A STATUS write and a read of TILES_OUT, SHORT_COUNT or LONG_COUNT
-are core-side accesses, performed by `reg_core` on `clk_core`. For these the
-request passes through a synchronizer, `reg_core` performs the access in one
-`clk_core` cycle and holds the read data, and the response returns through a
-second synchronizer, which qualifies the held data for `clk_reg`. `reg_core`
-takes a request only while the core reset is neither asserted nor quiescing,
-so a core reset never cuts a core-side access in half. The access waits
-instead. The counters and the sticky STATUS bits 0 and 1 are kept in
-`reg_core`, which is reset by `rst_reg_n` alone, so they keep their values
-through a core reset.
+cycles. These synchronizers have no reset, so they keep following the core
+through a register reset. A STATUS write and a read of TILES_OUT,
+SHORT_COUNT or LONG_COUNT are core-side accesses, performed by `reg_core` on
+`clk_core`. For these the request passes through a synchronizer, `reg_core`
+performs the access in one `clk_core` cycle and holds the read data, and the
+response returns through a second synchronizer, which qualifies the held
+data for `clk_reg`. The held data has no reset, because a register reset
+can reach `reg_core` before `reg_port` (Specification, section 9.3).
+`reg_core` takes a request only while the core reset is neither asserted
+nor quiescing, so a core reset never cuts a core-side access in half. The
+access waits instead. The counters and the sticky STATUS bits 0 and 1 are
+kept in `reg_core`, which is reset by `rst_reg_n` alone, so they keep their
+values through a core reset.
 
 4.3 Register map
 ----------------
@@ -303,7 +313,8 @@ register accesses never meet.
 reset is asserted until the edge at which it is released, four or five
 `clk_core` edges after each change of `rst_core_n`. In the cycles before the
 internal reset is asserted the streams keep working, and a pixel taken then
-belongs to a tile that the reset discards. A tile partly sent when the reset
+belongs to a tile that the reset discards. A transfer taken then is counted
+in TILES_OUT, SHORT_COUNT, LONG_COUNT and STATUS bits 0 and 1 as usual. A tile partly sent when the reset
 is asserted ends without `out_last`. After release the first pixel taken is
 pixel 0 of a new tile, and `in_ready` rises once ingest has started. A
 register reset alone has no effect on the streams.
@@ -312,8 +323,8 @@ register reset alone has no effect on the streams.
 -----------------
 
 `reg_ack` is 0 from the edge at which the internal register reset is
-asserted until the edge at which it is released, and no new access is taken
-while the register reset is quiescing. The outcome of a reset in each state
+asserted until the edge at which it is released, and no access is taken or
+completed while the register reset is quiescing. The outcome of a reset in each state
 of a transfer is given below.
 
 +----------------------------+----------------------------------------+------------------------------------------------+

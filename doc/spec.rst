@@ -583,11 +583,18 @@ The quotient resolution is 64/D, between 1/64 and 1/32 of a disparity step,
 which is finer than the 1/16 step of the output. A nonzero denominator lies
 between 2^(e - 244) and 2^(e - 243), so the format spans from 2^-243 to just
 below 2^12. The gain bound of section 6.1 keeps the denominator at most
-1024, so e never exceeds 254, and the RTL may assert that. The quotient of
-exact values never exceeds 127, so N stays below 127 D / 64, that is below
-8,126, which leaves 65 units of the 13-bit field for rounding. The 10
-integer bits of the denominator thus sit in the exponent, and the 17 of the
+1024, so e never exceeds 254, and the RTL may assert that. The 10 integer
+bits of the denominator thus sit in the exponent, and the 17 of the
 numerator in the exponent and the 7 integer bits of N.
+
+The quotient of exact values never exceeds 127, but mul and add round N and
+D separately, so N / D can drift above 127 / 64 over a long path and N can
+pass the 13-bit field (8,312 on the overflow tile of the bench, with every
+valid disparity 127 and every similarity 255/256). Both operations
+therefore saturate N at 2^`NUM_W` - 1 = 8,191, so N never leaves its field.
+A saturated pair stands for a quotient of at least 64 x 8,191 / 4,095,
+about 128.02, which is above the output saturation of section 6.6, so the
+saturation only acts on a pair that has already drifted above 127.
 
 A product whose exponent would fall to 0 or below is flushed to zero. A
 chain of 1023 hops stays above 2^-243 for every similarity of 218/256 or
@@ -615,7 +622,7 @@ N), and ZERO is the zero pair::
         if D1 = 2^(F+1):   D1 = 2^F,  N1 = (N1 + 1) >> 1,  t = t + 1
         e1 = e + t - k
         if e1 <= 0:        return ZERO
-        return (e1, D1, N1)
+        return (e1, D1, sat(N1))
 
     add(P1, P2)
         if P1 = ZERO:      return P2
@@ -624,11 +631,15 @@ N), and ZERO is the zero pair::
         d = min(eB - eS, 15)
         D = DB + rshr(DS, d),  N = NB + rshr(NS, d),  e = eB
         if D >= 2^(F+1):   D = (D + 1) >> 1,  N = (N + 1) >> 1,  e = e + 1
-        return (e, D, N)
+        return (e, D, sat(N))
+
+    sat(N)        = min(N, 2^NUM_W - 1)
 
 The addition is commutative. The alignment shift is capped at 15 to bound
 the shifter, which changes no result, because both mantissas are narrower
-than 14 bits.
+than 14 bits. In add, N can exceed the field only when D does not carry,
+so the RTL forms the saturated value beside the carry select and the
+sibling loop keeps one cycle.
 
 6.5 Passes
 ----------
@@ -1097,8 +1108,9 @@ The table below states what each reset clears and what it keeps.
 |                    | buffer returns to FREE and every unit to idle        |                                          |
 +--------------------+------------------------------------------------------+------------------------------------------+
 | `rst_reg_n` alone  | Loaded table (to 0), a pending commit, STATUS[2:0],  | Working table, every tile in flight and  |
-|                    | the counters, both halves of the register crossing   | both streams                             |
-|                    | and any register transfer in progress                |                                          |
+|                    | the counters, the handshakes of both halves of the   | both streams                             |
+|                    | register crossing and any register transfer in       |                                          |
+|                    | progress                                             |                                          |
 +--------------------+------------------------------------------------------+------------------------------------------+
 | Both               | All of the above                                     | Working table                            |
 +--------------------+------------------------------------------------------+------------------------------------------+
@@ -1130,7 +1142,13 @@ overlap. The core half is in reset from at most 62.5 ns after the pin falls
 until at least 37.5 ns after it rises, and the register half from at most
 200 ns after the fall, so with 320 ns both halves are in reset together for
 at least 150 ns and neither leaves reset holding a handshake that the other
-has cleared.
+has cleared. At these frequencies the core half enters reset first, while
+`reg_port` can still hold its acknowledge in the synchronizer, and at other
+clock ratios either half can be first. The read data of the core half
+therefore has no reset and changes only at an access, and `reg_port`
+completes no access once its own reset is quiescing (Interface
+specification, section 6.2). In either order `reg_port` never completes an
+access with data that a reset has changed.
 
 No port accepts a transfer while the logic behind it is in reset. From the
 edge at which the internal reset is asserted until the edge at which it is

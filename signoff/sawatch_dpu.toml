@@ -74,7 +74,7 @@ scheme = "synchroniser"
 from   = ["u_reg_core.access_ack", "u_reg_core.commit_ack", "u_reg_core.long_seen", "u_reg_core.short_seen",
           "u_reg_core.core_running", "u_reg_port.access_req", "u_reg_port.commit_req",
           "u_tile_control.construction_busy", "u_tile_control.traversal_busy"]
-reason = "single-bit request, acknowledge, status and busy levels, each through a two-stage sync_bit"
+reason = "single-bit request, acknowledge, status and busy levels, each through a two-stage sync_bit (the status and busy levels without reset)"
 
 [[crossing]]
 scheme = "reset"
@@ -87,7 +87,7 @@ reason = "the register reset is asserted and released in clk_core through its ow
 scheme = "qualified"
 from   = ["u_reg_core.access_rdata"]
 to     = ["u_reg_port.reg_rdata"]
-reason = "read data is held by the core half from its acknowledge until the request falls, and the register half loads it when the synchronized acknowledge rises"
+reason = "read data is held by the core half from its access until the next access and has no reset, and the register half loads it when the synchronized acknowledge rises, outside its own reset and quiesce"
 
 [[crossing]]
 scheme = "qualified"
