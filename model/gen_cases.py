@@ -52,6 +52,25 @@ def adversarial_tiles():
     return tiles.adversarial_tiles() + [("stall", stall_tile())]
 
 
+def overflow_tile():
+    """Colour ramps for a table of 255, with every eighth pixel invalid.
+
+    The ramps of neighbouring rows meet at alternate ends, so the spanning
+    tree is one serpentine path through all 1024 pixels, each of its edges
+    in bucket 0. Every valid pixel has disparity 127, and along the path the
+    pair numerator grows past the 13-bit field unless it saturates.
+    """
+    pixels = []
+    for row in range(SIDE):
+        for col in range(SIDE):
+            phase = row % 4
+            green = 252 - 4 * col if phase in (0, 3) else 4 + 4 * col
+            blue = 128 + 4 * col if phase in (0, 1) else 128 - 4 * col
+            valid = (row * SIDE + col) % 8 != 0
+            pixels.append(model.make_pixel(0, green, blue, 127 if valid else 0, valid))
+    return pixels
+
+
 def write_lines(path, lines):
     with open(path, "w", newline="\n") as handle:
         handle.write("".join(line + "\n" for line in lines))
@@ -101,15 +120,16 @@ def main():
         return [pixels for _, pixels in named]
 
     cases = [
-        ("workload", tiles.transfers_of(pixels_of(tiles.workload_tiles())), None),
-        ("adversarial", tiles.transfers_of(pixels_of(adversarial_tiles())),
+        ("workload", tiles.transfers_of(pixels_of(tiles.workload_tiles())), table_a, None),
+        ("adversarial", tiles.transfers_of(pixels_of(adversarial_tiles())), table_a,
          tiles.table_constant(args.buckets, 128)),
-        ("framing", tiles.framing_stream(), None),
-        ("commit", tiles.transfers_of(pixels_of(tiles.commit_tiles())), table_b),
-        ("sparse", tiles.transfers_of(pixels_of(tiles.sparse_tiles())), None),
+        ("framing", tiles.framing_stream(), table_a, None),
+        ("commit", tiles.transfers_of(pixels_of(tiles.commit_tiles())), table_a, table_b),
+        ("sparse", tiles.transfers_of(pixels_of(tiles.sparse_tiles())), table_a, None),
+        ("overflow", tiles.transfers_of([overflow_tile()]), tiles.table_constant(args.buckets, 255), None),
     ]
-    for name, transfers, second in cases:
-        count = write_case(args.output, name, transfers, table_a, args.buckets, number, second)
+    for name, transfers, table, second in cases:
+        count = write_case(args.output, name, transfers, table, args.buckets, number, second)
         print("%-12s %6d transfers %3d tiles" % (name, len(transfers), count))
 
 
