@@ -43,13 +43,13 @@
       "+test=stalls +seed=2",
       "+test=paced",
       "+test=commit",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core,reset_counts",
+      "+test=reset_reg,reset_reg_access",
       "+test=reset_both",
       "+test=reset_xfer",
       "+test=framing",
-      "+test=adversarial",
-      "+test=regs"
+      "+test=adversarial,overflow",
+      "+test=regs,reset_status"
     ]
   },
   "spec": "doc/spec.rst",

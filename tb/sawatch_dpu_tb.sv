@@ -53,11 +53,20 @@ module sawatch_dpu_tb;
   localparam int          PACE_EVERY   = 2;
   localparam int          READY_HIGH   = 0;
   localparam int          READY_RANDOM = 1;
+  localparam int          READY_LOW    = 2;
+  localparam int          READY_HOLD   = 3;
 
   // counted events
   localparam int          KIND_TILES   = 0;
   localparam int          KIND_SHORT   = 1;
   localparam int          KIND_LONG    = 2;
+
+  // access held through a register reset
+  localparam int          HELD_LOW     = 9;
+  localparam int          HELD_LIMIT   = 40;
+
+  // filled band of the overflow case
+  localparam int          FILL_SLACK   = 16;
 
   // ============================================================================
   // Design under test
@@ -115,6 +124,8 @@ module sawatch_dpu_tb;
   // ============================================================================
   // run settings
   string       test_name;
+  realtime     watchdog_deadline;
+  bit          watchdog_running;
   int          seed;
   real         core_period;
   int          pace_mode;
@@ -150,6 +161,10 @@ module sawatch_dpu_tb;
   int          since_transfer;
   int          gap_left;
   int          stall_left;
+  int          gate_position;
+  longint      gate_cycle;
+  longint      last_taken_cycle;
+  longint      ready_cycle;
 
   // framing as the design must see it
   int          frame_count;
@@ -192,6 +207,12 @@ module sawatch_dpu_tb;
   int          tiles_checked;
   int          tiles_generic;
   int          tiles_flushed;
+
+  // filled pixels against an expected band
+  int          fill_low;
+  int          fill_high;
+  int          fill_count;
+  int          fill_misses;
 
   // counted events and the register resets that clear them
   realtime     event_time  [3][EVENTS_MAX];
@@ -741,6 +762,18 @@ module sawatch_dpu_tb;
                  results_count, pixel, pixel / 32, pixel % 32, source[7] ? "valid" : "invalid", source[6:0], data, core_cycle);
     end
 
+    // filled pixels inside the expected band
+    if (fill_low >= 0 && data[15] === 1'b1) begin
+      fill_count++;
+      if (int'(data[10:0]) < fill_low || int'(data[10:0]) > fill_high) begin
+        fill_misses++;
+        if (fill_misses <= PRINTS_MAX)
+          $display("ERROR output tile %0d pixel %0d (row %0d col %0d): filled %0d.%04d outside %0d.%04d to %0d.%04d",
+                   results_count, pixel, pixel / 32, pixel % 32, data[10:4], 625 * data[3:0],
+                   fill_low / 16, 625 * (fill_low % 16), fill_high / 16, 625 * (fill_high % 16));
+      end
+    end
+
     // the model's output for this tile
     if (tag >= 0) begin
       expected = case_out[tag * TILE_PIXELS + pixel];
@@ -796,7 +829,9 @@ module sawatch_dpu_tb;
       return;
 
     send = 1'b0;
-    if (core_started && stream_pos < stream_len)
+    if (stream_pos >= gate_position && core_cycle < gate_cycle)
+      send = 1'b0;
+    else if (core_started && stream_pos < stream_len)
       case (pace_mode)
         PACE_FULL:  send = 1'b1;
         PACE_EVERY: send = since_transfer >= pace_gap - 1;
@@ -826,6 +861,10 @@ module sawatch_dpu_tb;
       out_ready = 1'b0;
     else if (ready_mode == READY_HIGH)
       out_ready = 1'b1;
+    else if (ready_mode == READY_LOW)
+      out_ready = 1'b0;
+    else if (ready_mode == READY_HOLD)
+      out_ready = ring_head == ring_tail || out_index != TILE_PIXELS - 1 || core_cycle >= ready_cycle;
     else if (stall_left > 0) begin
       stall_left--;
       out_ready = 1'b0;
@@ -858,8 +897,6 @@ module sawatch_dpu_tb;
       if (!core_pin_low) begin
         core_pin_low     = 1'b1;
         core_low_samples = 0;
-        frame_count      = 0;
-        frame_dropping   = 1'b0;
       end
       core_low_samples++;
     end else begin
@@ -890,9 +927,12 @@ module sawatch_dpu_tb;
       else if (out_data !== prev_out_data || out_last !== prev_out_last)
         fail($sformatf("output changed while stalled: %0d/%04x became %0d/%04x", prev_out_last, prev_out_data, out_last, out_data));
     end
+    // A transfer taken before the internal reset is asserted still counts as
+    // a framing event; the reset then discards its tile at release.
     if (taken_in) begin
-      if (core_started && !core_pin_low)
+      if (core_started)
         frame_pixel(stream_pos);
+      last_taken_cycle = core_cycle;
       stream_pos++;
       since_transfer = 0;
     end else if (since_transfer < 1_000_000)
@@ -938,7 +978,7 @@ module sawatch_dpu_tb;
 
     if (reg_in_reset && reg_ack !== 1'b0)
       fail("reg_ack is high while the register port is in reset");
-    if (reg_req === 1'b1 && !reg_prev_req)
+    if ((reg_req === 1'b1 && !reg_prev_req) || reg_in_reset)
       reg_acks_this_request = 0;
 
     // the design saw the previous sample's request at the edge that moved reg_ack
@@ -1324,6 +1364,17 @@ module sawatch_dpu_tb;
     end
   endtask
 
+  task automatic wait_last_pixel(input int limit);
+    int waited;
+    waited = 0;
+    while (!(ring_head != ring_tail && out_index == TILE_PIXELS - 1 && out_valid === 1'b1 && out_last === 1'b1)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        abort_bench($sformatf("no tile reached its last output pixel within %0d cycles", limit));
+    end
+  endtask
+
   // STATUS[5:4] reach clk_reg two or three cycles late, so a read that starts
   // soon after a tile's last pixel may still show its traversal. Such reads
   // are not taken as proof of a running traversal.
@@ -1341,16 +1392,23 @@ module sawatch_dpu_tb;
       abort_bench($sformatf("STATUS[%0d] never read 1", index));
   endtask
 
+  // Each test sets its own deadline, so tests run one after another in a run
+  // do not inherit the limit of the one before.
   task automatic start_watchdog(input real limit_ns);
-    fork
-      begin
-        #(limit_ns);
-        $display("ERROR watchdog: %s still running after %0.0f ns (%0d transfers taken of %0d, %0d tiles output)",
-                 test_name, limit_ns, stream_pos, stream_len, results_count);
-        $display("BENCH FAIL (watchdog)");
-        $finish;
-      end
-    join_none
+    watchdog_deadline = $realtime + limit_ns;
+    if (!watchdog_running) begin
+      watchdog_running = 1'b1;
+      fork
+        begin
+          while ($realtime < watchdog_deadline)
+            #(watchdog_deadline - $realtime);
+          $display("ERROR watchdog: %s still running at %0.0f ns (%0d transfers taken of %0d, %0d tiles output)",
+                   test_name, $realtime, stream_pos, stream_len, results_count);
+          $display("BENCH FAIL (watchdog)");
+          $finish;
+        end
+      join_none
+    end
   endtask
 
   task automatic load_table(input bit use_b);
@@ -1999,6 +2057,346 @@ module sawatch_dpu_tb;
   endtask
 
   // ============================================================================
+  // Runs: numerator range and reset edges
+  // ============================================================================
+  task automatic start_test();
+    if (!core_started || !reg_started)
+      power_up();
+    pace_mode  = PACE_FULL;
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic run_overflow();
+    int filled;
+
+    load_case("overflow");
+    start_watchdog(1.0e6 + case_tiles * 400.0e3);
+    start_test();
+    load_table(1'b0);
+    commit_table();
+    filled = 0;
+    for (int index = 0; index < case_tiles * TILE_PIXELS; index++)
+      if (case_out[index][15])
+        filled++;
+
+    // every valid pixel holds 127, so the exact tree filter is 127 everywhere
+    fill_low    = 127 * 16 - FILL_SLACK;
+    fill_high   = 127 * 16 + FILL_SLACK;
+    fill_count  = 0;
+    fill_misses = 0;
+    append_tiles(0, case_tiles, TABLE_A);
+    wait_drained(case_tiles * 60000);
+    fill_low = -1;
+    if (fill_count != filled)
+      fail($sformatf("%0d filled pixels left the block, the overflow case has %0d", fill_count, filled));
+    if (fill_misses > 0)
+      fail($sformatf("%0d of %0d filled pixels lie more than 1.0 from 127, the exact tree filter of a tile whose valid pixels are all 127",
+                     fill_misses, fill_count));
+    final_register_checks();
+  endtask
+
+  // One access raised at a falling edge of clk_reg and held through a register
+  // reset whose pin falls `offset` ns after the rising edge that first samples
+  // the request, and rises HELD_LOW cycles later.
+  task automatic held_access(input bit we, input logic [7:0] addr, input logic [31:0] data, input real offset,
+                             input logic [31:0] value_before, input logic [31:0] value_after);
+    string       access;
+    realtime     sampled;
+    bit          fallen;
+    bit          risen;
+    bit          previous;
+    bit          done;
+    int          edges_low;
+    int          edges_high;
+    int          waited;
+    logic [31:0] held_data;
+
+    access = $sformatf("of %02x with rst_reg_n falling %0.1f ns after the request was sampled", addr, offset);
+    if (we)
+      access = {"write ", access};
+    else
+      access = {"read ", access};
+    @(negedge clk_reg);
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = we ? data : random32();
+    reg_req   = 1'b1;
+    @(posedge clk_reg);
+    sampled    = $realtime;
+    fallen     = 1'b0;
+    risen      = 1'b0;
+    previous   = 1'b0;
+    done       = 1'b0;
+    edges_low  = 0;
+    edges_high = 0;
+    fork
+      begin
+        #(offset);
+        reg_reset_assert();
+        #(HELD_LOW * REG_PERIOD);
+        reg_reset_release();
+      end
+      while (!done) begin
+        @(negedge clk_reg);
+        fallen = last_reg_fall > sampled;
+        risen  = fallen && last_reg_rise > last_reg_fall;
+        if (fallen && $realtime - REG_PERIOD / 2.0 > last_reg_fall)
+          edges_low++;
+        if (risen && $realtime - REG_PERIOD / 2.0 > last_reg_rise)
+          edges_high++;
+
+        // reset window and acknowledges
+        if (edges_low >= 5 && (!risen || edges_high < 4) && reg_ack !== 1'b0)
+          fail($sformatf("%s: reg_ack is %b while the internal register reset is asserted", access, reg_ack));
+        if (previous && reg_ack !== 1'b1 && edges_low < 4)
+          fail($sformatf("%s: reg_ack fell with reg_req high before the internal register reset", access));
+        if (reg_ack === 1'b1 && !previous) begin
+          if (!risen) begin
+            if (reg_rdata !== value_before)
+              fail($sformatf("%s: reg_ack rose before the register reset was released with reg_rdata %08x, expected %08x from before the reset",
+                             access, reg_rdata, value_before));
+          end else begin
+            if (reg_rdata !== value_after)
+              fail($sformatf("%s: the access after the release returns reg_rdata %08x, expected %08x after the register reset",
+                             access, reg_rdata, value_after));
+            held_data = reg_rdata;
+            done      = 1'b1;
+          end
+        end
+        previous = reg_ack === 1'b1;
+        if (risen && edges_high > HELD_LIMIT && !done) begin
+          fail($sformatf("%s: no reg_ack within %0d clk_reg cycles of the release for the held request", access, HELD_LIMIT));
+          done = 1'b1;
+        end
+      end
+    join
+
+    // exactly one acknowledge after the release, held until the request falls
+    if (reg_ack === 1'b1) begin
+      repeat (2) begin
+        @(negedge clk_reg);
+        if (reg_ack !== 1'b1 || reg_rdata !== held_data)
+          fail($sformatf("%s: reg_ack %b, reg_rdata %08x while reg_req is still high after reg_ack with %08x",
+                         access, reg_ack, reg_rdata, held_data));
+      end
+      if (we)
+        note_write(addr, data, $realtime);
+    end
+    reg_req = 1'b0;
+    waited  = 0;
+    while (reg_ack === 1'b1 && waited < 64) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    repeat (4) begin
+      @(negedge clk_reg);
+      if (reg_ack !== 1'b0)
+        fail($sformatf("%s: reg_ack is %b after the request fell", access, reg_ack));
+    end
+  endtask
+
+  task automatic run_reset_reg_access();
+    logic [31:0] value;
+    real         offset;
+
+    load_case("workload");
+    start_watchdog(2.0e6 + 45 * 200.0e3);
+    start_test();
+    reg_reset_pulse();
+    load_table(1'b0);
+    commit_table();
+
+    // A TILES_OUT read, with one tile out before each reset. Offsets of whole
+    // clk_reg periods are left out, since the pin would change on the edge.
+    for (int step = 1; step < 48; step++) begin
+      if (step % 16 == 0)
+        continue;
+      offset = 2.5 * step;
+      append_tiles(0, 1, TABLE_A);
+      wait_drained(40000);
+      reg_read(ADDR_TILES, value);
+      expect_value("TILES_OUT with one tile out", value, 32'd1);
+      held_access(1'b0, ADDR_TILES, 32'h0, offset, 32'd1, 32'd0);
+      reg_read(ADDR_TILES, value);
+      expect_value($sformatf("TILES_OUT after the read held across a reset falling %0.1f ns after it", offset), value, 32'd0);
+    end
+
+    // a STATUS write clearing bit 0, which a one-pixel short tile has set
+    for (int step = 1; step < 48; step++) begin
+      if (step % 16 == 0)
+        continue;
+      offset = 2.5 * step;
+      append_short(0, 1);
+      wait_stream_position(stream_len, 2000);
+      repeat (4) @(negedge clk_reg);
+      reg_read(ADDR_STATUS, value);
+      if (!value[0])
+        fail("bench: STATUS[0] is not set after the short tile");
+      held_access(1'b1, ADDR_STATUS, 32'h1, offset, 32'h0, 32'h0);
+      reg_read(ADDR_STATUS, value);
+      expect_value($sformatf("STATUS[2:0] after the write held across a reset falling %0.1f ns after it", offset),
+                   {29'b0, value[2:0]}, 32'h0);
+      reg_read(ADDR_SHORT, value);
+      expect_value($sformatf("SHORT_COUNT after the write held across a reset falling %0.1f ns after it", offset), value, 32'h0);
+
+      // the padded tile goes with a core reset
+      core_reset_pulse(RESET_EDGES);
+      while (core_pin_low || core_high_samples < 20)
+        @(posedge clk_core);
+    end
+    append_tiles(1, 1, TABLE_A);
+    wait_drained(40000);
+    final_register_checks();
+  endtask
+
+  task automatic run_reset_status();
+    logic [31:0] value;
+    int          waited;
+
+    load_case("workload");
+    start_watchdog(1.0e6 + 2 * 250.0e3);
+    start_test();
+    load_table(1'b0);
+    commit_table();
+    reg_write(ADDR_STATUS, 32'h7);
+    repeat (int'(IDLE_NS / REG_PERIOD) + 10) @(negedge clk_reg);
+
+    // no tile in the block
+    reg_read(ADDR_STATUS, value);
+    expect_value("STATUS before the register reset, no tile in the block", value, 32'h0);
+    reg_reset_pulse();
+    reg_read_at(ADDR_STATUS, value, 1'b1);
+    expect_value("STATUS in the first access after a register reset, no tile in the block", value, 32'h0);
+    reg_read(ADDR_STATUS, value);
+    expect_value("STATUS in the second access after a register reset, no tile in the block", value, 32'h0);
+
+    // a tile held at its first output pixel keeps its traversal busy
+    ready_mode = READY_LOW;
+    append_tiles(0, 1, TABLE_A);
+    waited = 0;
+    while (out_valid !== 1'b1 && waited < 40000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (out_valid !== 1'b1)
+      abort_bench("the tile never reached its output phase");
+    repeat (8) @(negedge clk_reg);
+    reg_read(ADDR_STATUS, value);
+    expect_value("STATUS before the register reset, tile held in its output phase", value, 32'h10);
+    reg_reset_pulse();
+    reg_read_at(ADDR_STATUS, value, 1'b1);
+    expect_value("STATUS in the first access after a register reset, tile held in its output phase", value, 32'h10);
+    reg_read(ADDR_STATUS, value);
+    expect_value("STATUS in the second access after a register reset, tile held in its output phase", value, 32'h10);
+    ready_mode = READY_HIGH;
+    wait_drained(40000);
+    final_register_checks();
+  endtask
+
+  // Core reset with its pin falling 0.3 of a period after edge 0. The held
+  // output pixel, or the gated input transfer, is offered for edge `taken_edge`.
+  task automatic core_reset_around(input int taken_edge, input bit output_side, output longint edge_zero);
+    @(posedge clk_core);
+    edge_zero = core_cycle;
+    if (output_side)
+      ready_cycle = core_cycle + taken_edge - 1;
+    else
+      gate_cycle = core_cycle + taken_edge - 1;
+    #(0.3 * core_period);
+    core_reset_assert();
+    repeat (taken_edge) @(posedge clk_core);
+    stream_abort_request = 1'b1;
+    repeat (RESET_EDGES - taken_edge) @(posedge clk_core);
+    #(0.3 * core_period);
+    core_reset_release();
+    while (core_pin_low || core_high_samples < 20)
+      @(posedge clk_core);
+    repeat (20) @(negedge clk_reg);
+  endtask
+
+  task automatic expect_counts(input string moment, input int tiles, input int shorts, input int longs);
+    logic [31:0] value;
+    reg_read(ADDR_TILES, value);
+    expect_value({"TILES_OUT ", moment}, value, 32'(tiles));
+    reg_read(ADDR_SHORT, value);
+    expect_value({"SHORT_COUNT ", moment}, value, 32'(shorts));
+    reg_read(ADDR_LONG, value);
+    expect_value({"LONG_COUNT ", moment}, value, 32'(longs));
+    reg_read(ADDR_STATUS, value);
+    expect_value({"STATUS ", moment}, value, {30'b0, longs > 0, shorts > 0});
+  endtask
+
+  task automatic run_reset_counts();
+    longint zero;
+    int     first;
+    string  moment;
+
+    load_case("workload");
+    start_watchdog(1.0e6 + 6 * 250.0e3);
+    start_test();
+    load_table(1'b0);
+    commit_table();
+
+    // Each step starts from a register reset, so it expects one count of its
+    // own kind and none of the others.
+
+    // last pixel of a tile taken at edge 1 to 4 after the pin falls
+    ready_mode = READY_HOLD;
+    for (int taken_edge = 1; taken_edge <= 4; taken_edge++) begin
+      reg_reset_pulse();
+      ready_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      first       = results_count;
+      append_tiles(0, 1, TABLE_A);
+      wait_last_pixel(40000);
+      repeat (3) @(posedge clk_core);
+      core_reset_around(taken_edge, 1'b1, zero);
+      if (results_count != first + 1 || result_last_cycle[first] != zero + taken_edge)
+        fail($sformatf("the frame writer could not take the last pixel at edge %0d after rst_core_n fell, before the internal reset", taken_edge));
+      moment = $sformatf("after a core reset, with the last pixel of a tile taken at edge %0d after the pin fell", taken_edge);
+      expect_counts(moment, 1, 0, 0);
+    end
+
+    // first extra pixel of a long tile taken at edge 1 to 4
+    ready_mode = READY_HIGH;
+    for (int taken_edge = 1; taken_edge <= 4; taken_edge++) begin
+      reg_reset_pulse();
+      gate_position = stream_len + TILE_PIXELS;
+      gate_cycle    = 64'h7FFF_FFFF_FFFF_FFFF;
+      append_long(0, 1, TABLE_A);
+      wait_stream_position(gate_position, 40000);
+      repeat (3) @(posedge clk_core);
+      core_reset_around(taken_edge, 1'b0, zero);
+      gate_cycle = 0;
+      if (stream_pos != gate_position + 1 || last_taken_cycle != zero + taken_edge)
+        fail($sformatf("the first extra pixel of the long tile was not taken at edge %0d after rst_core_n fell, before the internal reset", taken_edge));
+      moment = $sformatf("after a core reset, with the first extra pixel of a long tile taken at edge %0d after the pin fell", taken_edge);
+      expect_counts(moment, 0, 0, 1);
+    end
+
+    // in_last of a ten-pixel short tile taken at edge 1 to 4
+    for (int taken_edge = 1; taken_edge <= 4; taken_edge++) begin
+      reg_reset_pulse();
+      gate_position = stream_len + 9;
+      gate_cycle    = 64'h7FFF_FFFF_FFFF_FFFF;
+      append_short(0, 10);
+      wait_stream_position(gate_position, 40000);
+      repeat (3) @(posedge clk_core);
+      core_reset_around(taken_edge, 1'b0, zero);
+      gate_cycle = 0;
+      if (stream_pos != gate_position + 1 || last_taken_cycle != zero + taken_edge)
+        fail($sformatf("the in_last transfer of the short tile was not taken at edge %0d after rst_core_n fell, before the internal reset", taken_edge));
+      moment = $sformatf("after a core reset, with in_last of a short tile taken at edge %0d after the pin fell", taken_edge);
+      expect_counts(moment, 0, 1, 0);
+    end
+
+    reg_reset_pulse();
+    append_tiles(1, 1, TABLE_A);
+    wait_drained(40000);
+    final_register_checks();
+    expect_counts("after the last tile", 1, 0, 0);
+  endtask
+
+  // ============================================================================
   // Start
   // ============================================================================
   task automatic init_state();
@@ -2022,6 +2420,16 @@ module sawatch_dpu_tb;
     since_transfer       = 1_000_000;
     gap_left             = 0;
     stall_left           = 0;
+    gate_position        = 0;
+    gate_cycle           = 0;
+    last_taken_cycle     = 0;
+    ready_cycle          = 0;
+    fill_low             = -1;
+    fill_high            = -1;
+    fill_count           = 0;
+    fill_misses          = 0;
+    watchdog_deadline    = 0.0;
+    watchdog_running     = 1'b0;
     frame_count          = 0;
     frame_dropping       = 1'b0;
     frame_long_counted   = 1'b0;
@@ -2106,7 +2514,30 @@ module sawatch_dpu_tb;
     scan_in    = 8'h0;
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload":         run_workload();
+      "stalls":           run_stalls();
+      "paced":            run_commit(1'b1);
+      "commit":           run_commit(1'b0);
+      "reset_core":       run_reset_core();
+      "reset_reg":        run_reset_reg();
+      "reset_both":       run_reset_both();
+      "reset_xfer":       run_reset_xfer();
+      "framing":          run_framing();
+      "adversarial":      run_adversarial();
+      "regs":             run_regs();
+      "overflow":         run_overflow();
+      "reset_reg_access": run_reset_reg_access();
+      "reset_status":     run_reset_status();
+      "reset_counts":     run_reset_counts();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : main
+    int start;
+
     init_state();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2145,20 +2576,13 @@ module sawatch_dpu_tb;
       end
     join_none
 
-    case (test_name)
-      "workload":    run_workload();
-      "stalls":      run_stalls();
-      "paced":       run_commit(1'b1);
-      "commit":      run_commit(1'b0);
-      "reset_core":  run_reset_core();
-      "reset_reg":   run_reset_reg();
-      "reset_both":  run_reset_both();
-      "reset_xfer":  run_reset_xfer();
-      "framing":     run_framing();
-      "adversarial": run_adversarial();
-      "regs":        run_regs();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests separated by commas run one after another
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_test(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
     finish_bench();
   end
 
