@@ -927,8 +927,8 @@ module sawatch_dpu_tb;
       else if (out_data !== prev_out_data || out_last !== prev_out_last)
         fail($sformatf("output changed while stalled: %0d/%04x became %0d/%04x", prev_out_last, prev_out_data, out_last, out_data));
     end
-    // A transfer taken before the internal reset is asserted still counts as
-    // a framing event; the reset then discards its tile at release.
+    // A transfer taken before the internal reset is asserted is still framed
+    // and counted. The reset discards its tile at release.
     if (taken_in) begin
       if (core_started)
         frame_pixel(stream_pos);
