@@ -108,9 +108,10 @@ before raising `out_valid`.
 
 Pixels enter and leave in raster order within a tile, and tiles leave in the
 order in which they entered. `out_last` is 1 on the 1024th output pixel of
-every tile. The block takes one pixel per cycle while a buffer is free, and
-it holds `in_ready` at 0 while no buffer is free, while a short tile is
-padded, and in core reset.
+every tile. The block takes one pixel per cycle while a buffer is free. It
+holds `in_ready` at 0 while no buffer is free, while a short tile is padded,
+for up to 41 cycles after the 1024th pixel of a tile (taken or padded), in
+which the ingest of that tile finishes, and in core reset.
 
 3.3 Framing
 -----------

@@ -235,7 +235,7 @@ tile ahead.
 =======================================  ===============================  ============
 Phase                                    Cycles                           Loop
 =======================================  ===============================  ============
-Ingest and prefix sums                   1,024 plus at most 2 `BUCKETS`   traversal
+Ingest and prefix sums                   1,024 plus 41                    traversal
 Scatter, two edges per cycle             1,050                            construction
 Union-find                               7,500                            construction
 Construction loop                        8,550
