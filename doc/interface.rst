@@ -111,7 +111,12 @@ order in which they entered. `out_last` is 1 on the 1024th output pixel of
 every tile. The block takes one pixel per cycle while a buffer is free. It
 holds `in_ready` at 0 while no buffer is free, while a short tile is padded,
 for up to 41 cycles after the 1024th pixel of a tile (taken or padded), in
-which the ingest of that tile finishes, and in core reset.
+which the ingest of that tile finishes, and in core reset. The exception is
+the rest of a long tile (section 3.3), which needs no buffer. It is taken
+and dropped at one transfer per cycle in the 36 cycles after the 1024th
+pixel even while no buffer is free. Any of it left after those cycles is
+taken only while a buffer is free, and `in_ready` is then 0 for one cycle
+after the transfer with `in_last`.
 
 3.3 Framing
 -----------
