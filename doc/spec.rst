@@ -669,7 +669,7 @@ childsum(0)). The downward pass sets A(0) = Aup(0) and runs over i = 1 to
 ----------------------------------
 
 A valid pixel leaves with its own disparity shifted left by 4 and the filled
-flag clear. An invalid pixel whose A(p) is ZERO leaves with 0 and the filled
+flag clear. An invalid pixel whose A(v) is ZERO leaves with 0 and the filled
 flag set. Any other invalid pixel leaves with the filled flag set and::
 
     Q = floor((N * 2^(F - G + 5) + D) / (2 D))      16 num / den, rounded half up
