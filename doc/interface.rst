@@ -130,8 +130,8 @@ whichever comes first. The three cases are listed below.
 | Normal   | `in_last` on pixel 1024        | One tile                                     | None                         |
 +----------+--------------------------------+----------------------------------------------+------------------------------+
 | Short    | `in_last` on pixel n < 1024    | Pixels n + 1 to 1024 are padded with zero    | SHORT_COUNT + 1 and          |
-|          |                                | words (RGB 0, disparity 0, invalid), and     | STATUS[0] set                |
-|          |                                | 1024 pixels leave                            |                              |
+|          |                                | words (RGB 0, disparity 0, invalid), and     | STATUS[0] set at the         |
+|          |                                | 1024 pixels leave                            | transfer with `in_last`      |
 +----------+--------------------------------+----------------------------------------------+------------------------------+
 | Long     | Pixel 1024 without `in_last`   | Later transfers are accepted and dropped up  | LONG_COUNT + 1 and STATUS[1] |
 |          |                                | to and including the one with `in_last`, and | set once, when the first     |
