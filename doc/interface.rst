@@ -161,7 +161,9 @@ Phase  Master                                              Block
        `reg_wdata` until `reg_ack`
 2                                                          raises `reg_ack`, with `reg_rdata` for a read
 3      drops `reg_req`
-4                                                          drops `reg_ack`, after which a new request may start
+4                                                          drops `reg_ack` at the first `clk_reg` edge that
+                                                           samples `reg_req` low, after which a new request
+                                                           may start
 =====  ==================================================  ===========================================
 
 Every access is acknowledged, including accesses to unused addresses and
