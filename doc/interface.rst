@@ -187,9 +187,10 @@ data for `clk_reg`. The held data has no reset, because a register reset
 can reach `reg_core` before `reg_port` (Specification, section 9.3).
 `reg_core` takes a request only while the core reset is neither asserted
 nor quiescing, so a core reset never cuts a core-side access in half. The
-access waits instead. The counters and the sticky STATUS bits 0 and 1 are
-kept in `reg_core`, which is reset by `rst_reg_n` alone, so they keep their
-values through a core reset.
+access waits instead. Every other access, including writes to 0x03 to 0x05
+and accesses to unused addresses, is served by `reg_port`. The counters and
+the sticky STATUS bits 0 and 1 are kept in `reg_core`, which is reset by
+`rst_reg_n` alone, so they keep their values through a core reset.
 
 4.3 Register map
 ----------------
