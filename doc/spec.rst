@@ -862,8 +862,8 @@ met5     horizontal  6.00 um   68.00 um  straps extended to the boundary, to met
                                          the SRAM supply pins
 =======  ==========  ========  ========  ==================================================
 
-Static IR drop has not been analysed yet, and the grid is not yet confirmed
-against the limit.
+The static drop that sign-off measured on the release run is given against
+that limit in the Integration Datasheet, section 7.2.
 
 8 Clocks and modes
 ==================
