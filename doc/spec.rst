@@ -20,11 +20,10 @@ similarities along the tree path between the two pixels, and with the filled
 flag set. The similarity of each bucket comes from a table that software
 loads.
 
-The block is one flat level, `sawatch_dpu`, of 47,098 standard cells after
-synthesis at 32 buckets, against the 36,000 of the plan, with ten SRAM
-macros in the sky130hd kit. It is closed on the
-long-life industrial grade, at ss, 1.60 V and 100 C with a 6% aging derate.
-The main figures are listed below.
+The block is one flat level, `sawatch_dpu`, of standard cells and ten SRAM
+macros in the sky130hd kit. It is closed on the long-life industrial grade,
+at ss, 1.60 V and 100 C with a 6% aging derate. The main figures are listed
+below.
 
 ==============================  =============================================
 Figure                          Value
