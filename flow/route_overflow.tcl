@@ -2,14 +2,12 @@
 # route_overflow.tcl           Overflow left by global route, held to pins
 # ==============================================================================
 
-# Global route leaves about 20 gcells one net over an edge's capacity, mostly
-# of none, each at a top-edge SRAM pin. The macro's top edge lies 0.8 um into the
-# gcell row above it, so the route estimate blocks every vertical track out
-# of that row over the macro, although the met4 pin leaves upward on its own
-# track and 6.1 um of the row lie above the macro. Detailed routing reaches
-# these pins on real tracks. Where that row's edge has no capacity at all, a
-# second net that runs along the row and leaves it upward is the same
-# estimate, so it passes too. Any other overflow stops the flow here.
+# Global route runs with -allow_congestion, so this check is what stops the
+# flow on overflow. In the router's congestion report an edge in the gcell
+# row at an SRAM top edge passes when it is one net over or has no capacity
+# at all, because the met4 pins of a top edge leave upward on their own
+# tracks, which detailed routing reaches whatever the estimate of that row
+# says. Any other overflow stops the flow here.
 set block  [ord::get_db_block]
 set reach  [ord::microns_to_dbu 7.0]
 set report $::global_route_congestion_report
