@@ -523,10 +523,20 @@ the SRAMs their typical view with a 10% derate, so they are estimates.
      - 0
      - 3599.5 x 2399.0
      - sixteenth pass; the upward pass without read-ahead with its stall-case coverage, and the guide restore after the antenna repair: 4 nets given their guides back at global route, antenna rounds 65 to 4 to 1 to 0, 6 slew violations on two nets of the node total repaired by the ECO round; clk_core skew 0.464 ns at ss, worst data slew 0.896 ns at ss, landing 8 to 8 cycles in 12 of 12 runs; SIGNOFF OPEN (mutants only); release 1.5
+   * - release-1.6
+     - 56c73b6
+     - 32
+     - routed (make final at 7a12a9b and make signoff at 56c73b6, clean checkout)
+     - +0.117 aged (sign-off)
+     - 0
+     - +0.104
+     - 0
+     - 3599.5 x 2399.0
+     - seventeenth pass; numerator saturation, the register crossing across a register reset, STATUS synchronizers without reset and count strobes from the stream handshakes, built anew from synthesis: sibling loop -0.02 ns at global route, antenna rounds 58 to 3 to 0, 39 slew violations repaired by the ECO round; clk_core skew 0.578 ns at ss, worst data slew 0.973 ns at ss, mutants 27 of 30; SIGNOFF PASS; release 1.6
 
 The records of the runs are in the files beside this one: the clock-tree
 trials and the clock design, the SRAM views, the RTL changes after the
 freeze, the sixth pass, the seventh (the sixth pass's ECO route, and the
-release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the twelfth (the running-sum writes, the clock check's extraction by corner, the clock wire estimate of the tree balance, and release 1.3), the thirteenth (clock leaves behind macros, sign-off's clock-path slew limit, the landing architecture's setup budget, and release 1.4), the fourteenth (release 1.4 rebuilt, sign-off's clock-path slew limit again, and the upward pass without read-ahead, kept as a patch), the fifteenth (routes round a macro made by the antenna repair, a second global route, and the attempt's stall-case coverage, kept as a second patch), the sixteenth (the attempt and the guide restore taken, and release 1.5), the first to fourth full passes (the fourth record
+release run), the eighth (placement density, and release 1.0), the ninth (the electrical and antenna causes, and release 1.1), the tenth (trunk layers, port stubs, a skew ECO and the release run of ffe3141), the eleventh (the trunk routed alone, the port stubs again, the ECO round's extraction, and release 1.2), the twelfth (the running-sum writes, the clock check's extraction by corner, the clock wire estimate of the tree balance, and release 1.3), the thirteenth (clock leaves behind macros, sign-off's clock-path slew limit, the landing architecture's setup budget, and release 1.4), the fourteenth (release 1.4 rebuilt, sign-off's clock-path slew limit again, and the upward pass without read-ahead, kept as a patch), the fifteenth (routes round a macro made by the antenna repair, a second global route, and the attempt's stall-case coverage, kept as a second patch), the sixteenth (the attempt and the guide restore taken, and release 1.5), the seventeenth (four RTL repairs, and release 1.6), the first to fourth full passes (the fourth record
 also holds the fifth), the verification closure, and the earlier placement,
 format, synthesis and mutation records.

@@ -12,7 +12,7 @@ the long-life grade (ss, 1.60 V, 100 C, 6% aging derate).
 ![Routed design](doc/layout_routed.png)
 
 The picture shows the metal of the routed design (met1 to met5) from the
-GDS of the release run of a5dd302, drawn by `scripts/gds_picture.py`.
+GDS of the release run of 56c73b6, drawn by `scripts/gds_picture.py`.
 The empty corner is the notch. `doc/layout_placed.png` shows the placed
 database of the same run (`scripts/layout_dump.py` and
 `scripts/layout_picture.py`): macros in brown, standard cells in blue, and
@@ -20,70 +20,26 @@ the notch and placement blockages in grey.
 
 ## Status
 
-The design is **not signed off**. Release 1.5 is the release run of
-a5dd302 (section Release 1.5). Its sign-off verdict is SIGNOFF OPEN with
-one open sign-off item, the mutation score, and of the own checks only the
-clock trunk layers miss, as listed below. The RTL is frozen with the
-changes recorded after the freeze (specification, sections 5.3 and 9.1),
-and the outline is frozen (section 7.1).
+Release 1.6 is commit 56c73b6 (section Release 1.6). Its sign-off verdict
+is **SIGNOFF PASS**: every check of the sign-off command passed or had
+nothing to judge. Two targets that the command does not judge stay open
+after three attempts each, and one item stands against the command itself.
+`signoff/pending` lists all three with their figures and causes:
 
-The sixteenth pass (runs/2026-12-26-sixteenth-pass.rst) took the third
-landing attempt into the release. The upward pass reads every node from
-the order list, with no read-ahead queue, and decides it from the order
-memory's capture register (specification, section 5.3), so every node of
-the 12 bench runs lands in its parent's sum 8 cycles after the read it is
-decided from. The full pass of that attempt had missed the clock skew and
-the slew limit on nets that the flow's antenna repair routed round the
-`parents` macro (fifteenth pass). The flow now gives each net whose guides
-the repair lengthened its guides from before the repair back
-(`flow/antenna_guides.tcl`), and the release run met both, with 0.464 ns
-of `clk_core` skew at ss and a worst data slew of 0.896 ns at ss. Release
-1.4 (91fab07) is replaced.
-
-The fifteenth pass (runs/2026-12-26-fifteenth-pass.rst) found that cause,
-tried a second full global route after the repair, which left 227 nets to
-the antenna rounds after detailed routing and was not taken, and tried the
-guide restore in a scratch run. It also set the platform's excluded cells
-in the ECO round, which had put a probe cell into the design. The
-fourteenth pass (runs/2026-12-25-fourteenth-pass.rst) built the upward
-pass without read-ahead and rebuilt release 1.4 from a clean checkout.
-
-The thirteenth pass (runs/2026-12-25-thirteenth-pass.rst) closed the
-clock-net transition miss of release 1.3 (0.604 ns at ss). Capture gates
-and SRAM clock buffers behind a macro now hang on a copy of their builder
-buffer, so that the wire round the macro loads no other leaf driver's net,
-and the leaf balance corrects their arrivals by a trial global route. The
-same pass found that sign-off's slew check does not apply the SDC's
-clock-path limit of 0.6 ns. That item stands in `signoff/pending` as a
-fault of the sign-off command, and the own clock check (`make
-clock-checks`), which holds every clock net to 0.6 ns at each corner,
-stands in for it.
-
-The twelfth pass (runs/2026-12-25-twelfth-pass.rst) made every child of a
-group write the running sum of its group to its parent's word, and had the
-clock-tree step estimate clock wires at 0.16 fF/um, which brought the skew
-under its target at every corner. The eleventh pass
-(runs/2026-12-25-eleventh-pass.rst) put the clock port stubs on the trunk
-rule, with a buffer at each port 1 address pin of `parents`, and made the
-ECO round extract as sign-off does. The ninth pass
-(runs/2026-12-24-ninth-pass.rst) closed the electrical and antenna misses
-of release 1.0 at their causes.
-
-Sign-off of the release run passes routing, LVS, DRC, antenna, parasitics,
-IR drop, the RTL match, gate-level simulation, setup and hold in every
-mode, clocks, port skew and electrical. What fails stands in
-`signoff/pending` with its figure and cause:
-
-| Open item | Figure (release run of a5dd302) | Cause |
+| Open item | Figure (release run of 56c73b6) | Cause |
 |---|---|---|
-| Mutants | 25 of 30 (bar 26) | five survivors that no legal short test reaches |
-| Clock trunk layers (own check) | 2,549 and 51 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule, after three attempts |
+| Clock trunk layers (own check) | 2,548 and 50 runs off met3 and met4 | met2 drops from leaf-driver pins to the met3 track that the router picks for the wide rule |
 | Accuracy | largest error 0.671 against 0.25 | the stored number format at 32 buckets |
-| Clock-path slew limit in sign-off (tool) | sign-off passes clock pins up to 1.0 ns | sign-off's slew check does not apply the SDC's clock-path limit (tried again with sign-off 1.6d in the fourteenth pass); the own clock check holds 0.6 ns and passes (0.461 ns at ss) |
+| Clock-path slew limit in sign-off (tool) | sign-off holds clock pins to 1.0 ns only | sign-off's slew check does not apply the SDC's clock-path limit of 0.6 ns; the own clock check holds 0.6 ns and passes (0.525 ns at ss) |
+
+The RTL was frozen before layout, and each change to it since then is
+recorded in `runs/`, whose records give the cause and result of each pass
+(`runs/runs.rst` lists them). The outline is frozen (specification,
+section 7.1).
 
 ## Targets and results
 
-The routed figures come from the release run of a5dd302 (its sign-off run
+The routed figures come from the release run of 56c73b6 (its sign-off run
 and the own checks of the same database); the others from the targets
 named in the last column. SRAM timing rests on the macros' typical Liberty
 scaled to ss and ff by the kit's cell ratio, with a 10% derate on top, and
@@ -95,24 +51,24 @@ is an estimate.
 | Worst tile (chain tree) | stated in the specification | 12,572 cycles at 32 buckets | bench run `+test=adversarial` |
 | Accuracy of filled pixels | within 0.25 of the exact filter, median 1/16 | missed: max 0.671, largest tile median 0.242 (open) | `model/format_study.txt` |
 | Up-pass landing | within 8 cycles of the order-list read | 8 to 8 cycles from the read each node is decided from, 12 of 12 runs pass; 6 cycles from the decision (specification, section 5.3) | `make landing` |
-| Cells | about 36,000 planned | 47,253 after synthesis at `BUCKETS` = 32, which the design needs (specification, section 1) | sign-off `size` |
+| Cells | about 36,000 planned | 47,757 after synthesis at `BUCKETS` = 32, which the design needs (specification, section 1) | sign-off `size` |
 | Outline (frozen) | 3:2 box without the northeast 0.4 W x 0.5 H, 46% | W 3599.5 um, H 2399.04 um (8,635,344 um2), notch from x 2159.7 um, y 1199.52 um | `make check-floorplan`, sign-off `goals` |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30 (open), 16 of 20 | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` |
 | Coverage | 90% lines and branches | 99.5% lines, 99.4% branches | `make coverage` |
 | Four-state check after reset | no unknown control output | passed on the RTL and on the final netlist | `make fourstate`, `make fourstate-final` |
-| Scan | 8 chains, shift through each | 320 + 7 x 970 to 971 flops; shift passed on the final netlist | `make scan-shift` |
+| Scan | 8 chains, shift through each | 320 + 7 x 972 to 973 flops; shift passed on the final netlist | `make scan-shift` |
 | Routing | no DRC marker, met1 to met4 | router 0 violations; sign-off routing 6 of 6; no antenna violation | sign-off `routing`, `antenna` |
-| Setup at ss, routed | 0 ns | +0.216 ns `aged`, +0.515 ns `func`; `shift` +8.30 ns; +2.77 ns `aged` at tt | sign-off `slack` |
-| Hold, routed | 0 ns | met in every mode, +0.106 ns at ff | sign-off `slack` |
-| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | no slew, capacitance or fanout miss in any mode or corner (worst data slew 0.896 ns at ss); every port buffered; sign-off holds clock pins to 1.0 ns only (tool item), and the 0.6 ns clock limit is judged by the own clock check | sign-off `electrical`, `make clock-checks` |
-| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.464 ns at ss, 0.265 at tt, 0.162 at ff | `make clock-checks` |
-| Clock insertion | 3.5 ns | clk_core 2.988 ns, clk_reg 1.393 ns at ss; 1.698 and 0.794 at tt | `make clock-checks` |
-| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.461 ns at ss, 0.307 at tt, 0.224 at ff; clock pins 136 ps at typical | `make clock-checks`, sign-off `clocks` |
-| Port-register skew | 0.5 ns from the mean (with macros) | 0.269 ns (clk_core), 0.328 ns (clk_reg, limit 1.2) | sign-off `clocks` |
-| Clock trunk | met3 and met4, double width and spacing | rule on 1,168 of 1,168 and 9 of 9 trunk nets, port stubs included; 2,549 and 51 runs off met3 and met4 (open) | `make clock-checks` |
+| Setup at ss, routed | 0 ns | +0.117 ns `aged`, +0.362 ns `func`; `shift` +8.17 ns; +2.73 ns `aged` at tt | sign-off `slack` |
+| Hold, routed | 0 ns | met in every mode, +0.104 ns at ff | sign-off `slack` |
+| Electrical, routed | slew 1.0 ns data, 0.6 ns clock; Liberty capacitance; a buffer at each port | no slew, capacitance or fanout miss in any mode or corner (worst data slew 0.973 ns at ss); every port buffered; sign-off holds clock pins to 1.0 ns only (tool item), and the 0.6 ns clock limit is judged by the own clock check | sign-off `electrical`, `make clock-checks` |
+| Clock skew (flip-flops and SRAM pins) | 0.6 ns | 0.578 ns at ss, 0.345 at tt, 0.225 at ff | `make clock-checks` |
+| Clock insertion | 3.5 ns | clk_core 3.095 ns, clk_reg 1.397 ns at ss; 1.766 and 0.798 at tt | `make clock-checks` |
+| Clock-net transition | 0.6 ns at every corner; 150 ps at clock pins at typical | 0.525 ns at ss, 0.343 at tt, 0.249 at ff; clock pins 135 ps at typical | `make clock-checks`, sign-off `clocks` |
+| Port-register skew | 0.5 ns from the mean (with macros) | 0.275 ns (clk_core), 0.079 ns (clk_reg, limit 1.2) | sign-off `clocks` |
+| Clock trunk | met3 and met4, double width and spacing | rule on 1,303 of 1,303 and 10 of 10 trunk nets, port stubs included; 2,548 and 50 runs off met3 and met4 (open) | `make clock-checks` |
 | Aged derate | 6% on data-path cells | 1.0600 on data cells, 1.0000 on clock cells | `make clock-checks` |
-| Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions | sign-off | passed in the release run | sign-off checks of those names |
-| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.48% on VSS, at 139.3 mW | sign-off `ir`, `power` |
+| Equivalence, RTL match, gate-level bench, crossings, structure, placement, grid, macros, power, corners, parasitics, sdc, constrained, exceptions, goals | sign-off | passed in the release run | sign-off checks of those names |
+| Static IR drop at ss | 3% per rail | 0.59% (9.4 mV) on VDD, 0.48% on VSS, at 139.5 mW | sign-off `ir`, `power` |
 | LVS | every pin and port on its net | passed, 11 of 11 items | sign-off `lvs` |
 | DRC | kit deck, no marker | passed, 3 of 3 items | sign-off `drc` |
 
@@ -169,25 +125,35 @@ inputs changed.
 | `scripts/` | own checks (floorplan, clock tree, scan shift, four-state), supply feed points and layout pictures |
 | `signoff/` | the locked limits, the sign-off configuration and the open items |
 | `doc/` | specification, interface, design review, integration datasheet and results |
-| `runs/` | the table of runs, a record of each run that decided something, and the patches of the third landing attempt and of the guide restore as they were tried before release 1.5 took them |
+| `runs/` | the table of runs, a record of each run that decided something, sign-off's figures (`signoff.csv`) and report excerpts of the latest release runs, and three patches kept with the records that cite them (see below) |
 
-## Release 1.5
+The three patches in `runs/` are the third up-pass landing attempt and the
+guide restore after the antenna repair, as they were tried before release
+1.5 took both into the design. No build or CI step applies them. With `git
+apply` from the repository root,
+`runs/2026-12-25-upward-pass-without-read-ahead.patch` and then
+`runs/2026-12-26-upward-pass-stall-coverage.patch` apply at commit 30dec70,
+and `runs/2026-12-26-antenna-guides.patch` at commit 51b1cf0.
 
-Release 1.5 is commit a5dd302, built by one `make signoff JOBS=14` from a
-clean checkout with an empty home folder (the release run of a5dd302,
-runs/2026-12-26-sixteenth-pass.rst, runs/signoff.csv and the report
-excerpts in runs/2026-12-26-release-1.5-excerpts.txt). Its sign-off verdict
-is SIGNOFF OPEN, so the block is **not signed off**, and `signoff run
---release` was not run. The items that are open are those of the table in
-section Status, as `signoff/pending` lists them. The hand-off views of
-`make views`, their comparisons (`make views-compare`) and the figures of
-the integration datasheet and the results document come from the build of
-that run. Later commits change run records, documents, the open-item list,
-the layout picture and the README only.
+## Release 1.6
 
-Release 1.4 was commit 91fab07 (runs/2026-12-25-thirteenth-pass.rst and
-runs/2026-12-25-release-1.4-excerpts.txt).
-Release 1.3 was commit 7143371 (runs/2026-12-25-twelfth-pass.rst),
+Release 1.6 is commit 56c73b6. Its layout was built anew from synthesis by
+`make final JOBS=14` in a clean checkout of 7a12a9b with an empty home
+folder, and `make signoff JOBS=14` then ran in the same checkout moved to
+56c73b6, which changes no RTL, constraint or flow file, so that no stage
+ran again (runs/2026-12-26-seventeenth-pass.rst, runs/signoff.csv and the
+report excerpts in runs/2026-12-26-release-1.6-excerpts.txt). Its sign-off
+verdict is SIGNOFF PASS. The hand-off views of `make views`, their
+comparisons (`make views-compare`) and the figures of the integration
+datasheet and the results document come from the build of that run. Later
+commits change run records, documents, the open-item list, the layout
+pictures, the README and the head comment of `flow/route_overflow.tcl`,
+which is an input of the global-route stage, so a build of a later commit
+reruns global routing and the stages after it.
+
+Release 1.5 was commit a5dd302 (runs/2026-12-26-sixteenth-pass.rst),
+release 1.4 commit 91fab07 (runs/2026-12-25-thirteenth-pass.rst),
+release 1.3 commit 7143371 (runs/2026-12-25-twelfth-pass.rst),
 release 1.2 commit 61e4876 (runs/2026-12-25-eleventh-pass.rst),
 release 1.1 commit 3ab88d6 (runs/2026-12-24-ninth-pass.rst), and
 release 1.0 commit a10a1a2 (runs/2026-12-24-eighth-pass.rst).
