@@ -34,7 +34,6 @@ Frame rate                      30.8 frames per second at 640x400 (260 tiles)
 Core clock `clk_core`           80 MHz
 Register clock `clk_reg`        25 MHz, asynchronous to `clk_core`
 Weight buckets `BUCKETS`        32, legal from 32 to 128
-Standard cells                  47,253 (synthesis, release run of a5dd302)
 SRAM macros                     eight 512x32 and two 1024x8
 ==============================  =============================================
 
@@ -51,7 +50,7 @@ worse at 32 buckets than at 64 (section 6.7).
 
 The plan's 36,000 cells were too few for the units it lists. The design
 needs the cells below at 32 buckets, counted on the hierarchical netlist of
-the synthesis of the release run of a5dd302 (`make handoff-figures`).
+the synthesis of the release run of 56c73b6 (`make handoff-figures`).
 Synthesis dissolves the port multiplexers of the memories into the top
 level, so that their constant requests fold, and their cells are counted
 with the top level. "Memories" holds the SRAM wrappers alone. The
@@ -61,18 +60,18 @@ for both passes.
 ==============================  ==========
 Unit                            Cells
 ==============================  ==========
-Aggregation engine              18,534
-Ingest and prefix sums          7,005
-Edge sort                       6,356
-Tree sequencer                  4,060
-Output stage and divider        3,390
-Union-find                      2,446
-Register port, `clk_reg` half   2,123
-Register port, `clk_core` half  980
+Aggregation engine              19,017
+Ingest and prefix sums          7,055
+Edge sort                       6,366
+Tree sequencer                  4,040
+Output stage and divider        3,448
+Union-find                      2,460
+Register port, `clk_reg` half   2,111
+Register port, `clk_core` half  902
 Memories (wrappers)             624
-Top level, port multiplexers    1,575
-Tile control, resets            160
-Total                           47,253
+Top level, port multiplexers    1,576
+Tile control, resets            158
+Total                           47,757
 ==============================  ==========
 
 2 Tile algorithm
@@ -928,7 +927,7 @@ their builder buffer goes round the macro. A leaf driver whose route from
 its builder buffer must pass a macro corner and is longer than 250 um that
 way hangs on a copy of that buffer, placed beside it at the same depth, so
 that the detour loads no other leaf driver's net. The copy is the same cell
-as its original, which is a `clkbuf_16` for all 9 copies of release 1.5.
+as its original, which is a `clkbuf_16` for all 8 copies of release 1.6.
 The copies are decided after the far leaf drivers have moved, by the route
 round the macro corner, and the move itself still measures straight
 distance (Design review, section 6, case C3). In release 1.3 one
@@ -951,8 +950,8 @@ balance left the routed skew at 0.74 ns where it saw 0.36 ns. At 0.15 to
 0.18 fF/um the mean error is within 0.08 ns and the spread 0.42 to 0.46 ns
 (the twelfth-pass record). The wire resistance has little effect on these
 figures. With 0.16 fF/um and the correction for leaves behind a macro, the
-release run of a5dd302 reads 0.464 ns of routed skew, 2.988 ns of insertion
-and 0.461 ns of clock-net transition at ss in the own clock check.
+release run of 56c73b6 reads 0.578 ns of routed skew, 3.095 ns of insertion
+and 0.525 ns of clock-net transition at ss in the own clock check.
 
 The latest path has no balancing stage. Its stages and their delays at ss,
 from placement parasitics on the trial of the clock design, are listed below.
@@ -1183,7 +1182,7 @@ have.
 |                                     | (`make landing`)                       |                                          |
 +-------------------------------------+----------------------------------------+------------------------------------------+
 | Cell counts (1)                     | Synthesis of the release run of        | Measured                                 |
-|                                     | a5dd302                                |                                          |
+|                                     | 56c73b6                                |                                          |
 +-------------------------------------+----------------------------------------+------------------------------------------+
 | Outline and utilization (7.1),      | Flow and floorplan check at commit     | Measured                                 |
 | floorplan check (7.3)               | e41b49e                                |                                          |
@@ -1194,13 +1193,12 @@ have.
 | Macro positions and channels (7.3)  | Plan                                   | Plan values, before scaling and snapping |
 +-------------------------------------+----------------------------------------+------------------------------------------+
 
-The mutation check catches 25 of 30 mutants against a bar of 26 and stays
-open. It catches 16 of 20 in the control draw against a bar of 14, in the
-release run of a5dd302 (run records on the mutation check and on the
-verification closure). Line and branch coverage is 99.5% and 99.4% at 32
-buckets. The release run of a5dd302 meets the clock targets of section 8.1
-at every corner, with 0.464 ns of skew and 2.988 ns of insertion delay at
-ss, and setup at ss with +0.515 ns in `func` and +0.216 ns in `aged`
-(sixteenth-pass record). The first full pass to GDS missed the clock
+The mutation check catches 27 of 30 mutants against a bar of 26, and 16 of
+20 in the control draw against a bar of 14, in the release run of 56c73b6.
+Line and branch coverage is 99.5% and 99.4% at 32 buckets. The release run
+of 56c73b6 meets the clock targets of section 8.1 at every corner, with
+0.578 ns of skew and 3.095 ns of insertion delay at ss, and setup at ss
+with +0.362 ns in `func` and +0.117 ns in `aged`, and its sign-off verdict
+is SIGNOFF PASS (seventeenth-pass record). The first full pass to GDS missed the clock
 targets by far (1.93 ns of skew and 4.43 ns of insertion delay at ss) and
 setup at ss by 2.43 ns in `func` (run record on the first full flow pass).
