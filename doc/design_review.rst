@@ -8,11 +8,10 @@ Sawatch-DPU Design Review
 The plan was reviewed before design work, against the requirements alone.
 Each finding is a concrete case worked step by step through the plan that
 showed a fault. The table below gives the failing case, its severity, the
-fix now in the plan and the test or run that covers it. A run marked planned
-has not been made yet. The bench runs named are those of the sign-off bench
-check, which passed 16 of 16 items in 12 runs. In every run the SRAM
-wrappers assert that no word of a two-port memory is read and written in one
-cycle.
+fix now in the plan and the test or run that covers it. The bench runs
+named are those of the sign-off bench check, which passed 16 of 16 items in
+12 runs. In every run the SRAM wrappers assert that no word of a two-port
+memory is read and written in one cycle.
 
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | No.  | Failing case                                 | Severity | Fix                                      | Covered by                         |
@@ -47,7 +46,7 @@ cycle.
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R5   | In the `shift` mode both synchronizer stages | High     | `test_mode` selects the raw reset pin in | Scan shift simulation through      |
 |      | are scan flip-flops. Any 0 shifted through   |          | the reset wrapper, the shift mode has    | every chain on the final netlist,  |
-|      | the second stage resets its domain, so every |          | its own reset crossing setting, and no   | planned                            |
+|      | the second stage resets its domain, so every |          | its own reset crossing setting, and no   | release run of 56c73b6, run, pass  |
 |      | chain unloads zeros.                         |          | chain ends on a synchronizer's first     |                                    |
 |      |                                              |          | stage.                                   |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
@@ -69,18 +68,18 @@ cycle.
 | R8   | The hop from the late `parents` read data    | High     | Root bit in each parent entry, so the    | Cycle model, run, with union-find  |
 |      | through a half select, a 10-bit root compare |          | hop is two selects (about 2.8 ns aged,   | at 7,507 and a period of 8,533 on  |
 |      | and an address select needed 4.35 ns of      |          | an estimate). Engine at the port faces   | the slowest workload tile.         |
-|      | cells against 4.63 ns at ss with aging, 0.28 |          | of `parents`. Prefix sums at the end of  | +test=workload, run, 7,277 cycles  |
+|      | cells against 4.63 ns at ss with aging, 0.28 |          | of `parents`. Prefix sums at the end of  | +test=workload, run, 7,278 cycles  |
 |      | ns for wire. Without it union-find took      |          | ingest, sorted edges split by direction  | per tile. Hop timed on the placed  |
 |      | 8,818 cycles and the loop 10,918. The        |          | and scattered two per cycle. Union-find  | design in `aged` at ss, run,       |
 |      | 2,100-cycle sort also failed at 128 buckets. |          | within 7,500 cycles.                     | -0.326 ns, the worst path, within  |
 |      |                                              |          |                                          | the 5% allowance (Specification,   |
 |      |                                              |          |                                          | section 5.2)                       |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
-| R9   | No check covered 0.6 ns on clock nets or the | High     | Every SDC sets 0.6 ns on clock paths,    | Clock scripts after the clock tree |
-|      | extra 6% of the `aged` mode. Sign-off holds  |          | leaf drivers are sized for 150 ps at     | and at sign-off, planned           |
-|      | clock pins to 150 ps at typical, about 0.23  |          | typical, and own scripts measure skew    |                                    |
-|      | ns at ss, so leaf drivers sized for 0.6 ns   |          | with SRAM clock pins, insertion delay,   |                                    |
-|      | fail.                                        |          | trunk layers and the `aged` derate.      |                                    |
+| R9   | No check covered 0.6 ns on clock nets or the | High     | Every SDC sets 0.6 ns on clock paths,    | Own clock checks on the final      |
+|      | extra 6% of the `aged` mode. Sign-off holds  |          | leaf drivers are sized for 150 ps at     | database, release run of 56c73b6,  |
+|      | clock pins to 150 ps at typical, about 0.23  |          | typical, and own scripts measure skew    | run: skew, insertion, transition   |
+|      | ns at ss, so leaf drivers sized for 0.6 ns   |          | with SRAM clock pins, insertion delay,   | and aged derate pass, trunk layers |
+|      | fail.                                        |          | trunk layers and the `aged` derate.      | missed (open)                      |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | R10  | Channels of 59.9 um in the macro table,      | Medium   | Pitches of 744 um and 483 um, top edges  | Floorplan check (channels,         |
 |      | `parents` 55 um below `sorted_edges_1`, top  |          | 0.8 um above a multiple of 6.9 um,       | orientation, top edges, notch      |
@@ -107,7 +106,7 @@ every sink (R9).
 ===============
 
 Reading the plan against the fixed interfaces and arithmetic found cases S1
-to S5 below, and simulation of the RTL found S6. S2 and S6 are still open.
+to S5 below, and simulation of the RTL found S6. S2 is still open.
 
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | No.  | Failing case                                 | Severity | Fix                                      | Covered by                         |
@@ -150,7 +149,7 @@ to S5 below, and simulation of the RTL found S6. S2 and S6 are still open.
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | S6   | A node's group sum reaches its parent's word | Medium   | Taken in three steps (Specification,     | Landing monitor of the testbench   |
 |      | of `sums_0` or `sums_1` 9 cycles after the   |          | section 5.3). The group sum is written   | (`make landing`), release run of   |
-|      | node is read from the order list, one cycle  |          | from the adder, every child writes the   | a5dd302: 12 of 12 runs pass, every |
+|      | node is read from the order list, one cycle  |          | from the adder, every child writes the   | 56c73b6: 12 of 12 runs pass, every |
 |      | over the 8 of the Specification, section     |          | running sum of its group, and the upward | node 8 to 8 cycles from its read   |
 |      | 5.3. It reaches the forwarding register      |          | pass reads every node from the order     |                                    |
 |      | after 8 cycles.                              |          | list with no read-ahead queue and        |                                    |
@@ -394,7 +393,7 @@ case and what was done.
 |      |                                              |          | (Specification, section 5.3).            |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 | U9   | The section said every child meets the       | Low      | Taken: the text and the status of the    | Landing check, release run of      |
-|      | limit, while the count from the order list   |          | figures said the limit was missed until  | a5dd302: 12 of 12 runs pass        |
+|      | limit, while the count from the order list   |          | figures said the limit was missed until  | 56c73b6: 12 of 12 runs pass        |
 |      | read, which the requirement uses, is missed. |          | the upward pass without read-ahead met   |                                    |
 |      |                                              |          | it (Specification, sections 5.3 and 10). |                                    |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
@@ -513,7 +512,7 @@ The table below gives each failing or unclear case and what was done.
        had routed round the `parents` macro. The flow now gives such nets
        their guides from before the repair back (fifteenth-pass record),
        and the release run met both (sixteenth-pass record).
-     - Release run of a5dd302, run
+     - Release run of 56c73b6, run
    * - L2
      - A stalled node that still sent its sums read could meet an earlier
        sibling's running-sum write of the same word.
@@ -522,8 +521,8 @@ The table below gives each failing or unclear case and what was done.
        stalled node reads nothing (section 5.3). The landing monitor counts
        the stalls made while an earlier sibling's running sum is still to
        be written, and `make landing` fails if none occurs.
-     - Wrapper assertion and landing check in the 12 bench runs, run (447
-       such stalls, in every run)
+     - Wrapper assertion and landing check in the 12 bench runs, run (507
+       such stalls in the release run of 56c73b6, in every run)
    * - L3
      - "Read" and "landed" are not defined. The count restarts at every
        re-read, so counted from the first read a stalled node lands later.
@@ -581,7 +580,7 @@ The table below gives each failing or unclear case and what was done.
      - Taken: the port 1 read-data registers of `sums` and the pixel
        buffers sit at the engine, and the raw read data crosses in half a
        cycle (section 5.3).
-     - Release run of a5dd302, run
+     - Release run of 56c73b6, run
    * - L11
      - Section 5.4 still describes the old stall rule, and the chain tile
        figure predates the change.
@@ -594,4 +593,4 @@ The table below gives each failing or unclear case and what was done.
      - Low
      - Taken in the run record and the README, which give the counts of the
        release run.
-     - Release run of a5dd302, run
+     - Release run of 56c73b6, run
