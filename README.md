@@ -143,7 +143,9 @@ folder, and `make signoff JOBS=14` then ran in the same checkout moved to
 56c73b6, which changes no RTL, constraint or flow file, so that no stage
 ran again (runs/2026-12-26-seventeenth-pass.rst, runs/signoff.csv and the
 report excerpts in runs/2026-12-26-release-1.6-excerpts.txt). Its sign-off
-verdict is SIGNOFF PASS. The hand-off views of `make views`, their
+verdict is SIGNOFF PASS, and `signoff run --release` on the same build also
+ended in SIGNOFF PASS (29 checks, the record of sign-off's figures among
+them). The hand-off views of `make views`, their
 comparisons (`make views-compare`) and the figures of the integration
 datasheet and the results document come from the build of that run. Later
 commits change run records, documents, the open-item list, the layout
