@@ -145,7 +145,7 @@ hop on port 0 of `parents` is the worst path again, as in release 1.5.
 The sign-off verdict is SIGNOFF PASS: 28 checks passed, and lock, frozen,
 rebuilt, levels, faults and record had nothing to judge (lock because the
 clone has no locked copy beside it). `signoff run --release` on the same
-build and commit, from 21:00 to 21:35 UTC, also ended in SIGNOFF PASS, with
+build and commit, run after it, also ended in SIGNOFF PASS, with
 29 checks passed, its record check comparing 17 of 17 figures with
 `runs/signoff.csv`. The figures at ss are sign-off's, with
 its own extraction, apart from the clock rows, which are the own clock
